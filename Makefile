@@ -1,0 +1,131 @@
+include tools/tools.mk
+include models/model.mk
+
+TILE_BUILD := build/omu_tile
+TOP_BUILD := build/omu
+
+PACKAGE := rtl/omu_pkg.sv
+RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+TILE_VIEWS := $(TILE_BUILD)/views/omu_tile.lef $(foreach corner,ss tt ff,$(TILE_BUILD)/views/omu_tile_$(corner).lib)
+STREAM := python3 flow/lib/stream_gds.py
+
+.PHONY: synth floorplan place cts route views gds pictures ir-maps signoff check-floorplan scan-check clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(TILE_BUILD)/synth/synth.v $(TOP_BUILD)/synth/synth.v
+floorplan: $(TILE_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.odb
+place: $(TILE_BUILD)/place.odb $(TOP_BUILD)/place.odb
+cts: $(TILE_BUILD)/cts.odb $(TOP_BUILD)/cts.odb
+route: $(TILE_BUILD)/route.odb $(TOP_BUILD)/route.odb
+views: $(TILE_VIEWS) $(TOP_BUILD)/views/omu.lef
+gds: $(TILE_BUILD)/omu_tile.gds $(TOP_BUILD)/omu.gds
+
+# CONTENT STAMPS
+# A stage runs again only when the content of one of its inputs changes. Each
+# stamp holds the hashes of the inputs and is rewritten only when they differ,
+# so a touched but unchanged file starts nothing.
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# TILE
+TILE_SYNTH_INPUTS := $(RTL) constraints/omu_tile.func.sdc tools/synth.tcl
+$(eval $(call content_stamp,$(TILE_BUILD)/synth/inputs.sha256,$(TILE_SYNTH_INPUTS)))
+$(TILE_BUILD)/synth/synth.v: $(TILE_BUILD)/synth/inputs.sha256
+	$(call synthesize,omu_tile,$(TILE_BUILD)/synth,constraints/omu_tile.func.sdc,$(RTL))
+
+TILE_SETUP := $(FLOW_LIB) flow/omu_tile/setup.tcl constraints/omu_tile.func.sdc
+TILE_FLOORPLAN_INPUTS := $(TILE_BUILD)/synth/synth.v $(TILE_SETUP) flow/omu_tile/floorplan.tcl flow/omu_tile/pdn.tcl
+TILE_PLACE_INPUTS := $(TILE_BUILD)/floorplan.odb $(TILE_SETUP) flow/omu_tile/place.tcl
+TILE_CTS_INPUTS := $(TILE_BUILD)/place.odb $(TILE_SETUP) flow/omu_tile/cts.tcl
+TILE_ROUTE_INPUTS := $(TILE_BUILD)/cts.odb $(TILE_SETUP) flow/omu_tile/route.tcl
+TILE_VIEWS_INPUTS := $(TILE_BUILD)/route.odb $(TILE_SETUP) flow/omu_tile/views.tcl
+
+$(eval $(call content_stamp,$(TILE_BUILD)/floorplan.sha256,$(TILE_FLOORPLAN_INPUTS)))
+$(eval $(call content_stamp,$(TILE_BUILD)/place.sha256,$(TILE_PLACE_INPUTS)))
+$(eval $(call content_stamp,$(TILE_BUILD)/cts.sha256,$(TILE_CTS_INPUTS)))
+$(eval $(call content_stamp,$(TILE_BUILD)/route.sha256,$(TILE_ROUTE_INPUTS)))
+$(eval $(call content_stamp,$(TILE_BUILD)/views/inputs.sha256,$(TILE_VIEWS_INPUTS)))
+
+$(TILE_BUILD)/%.odb: $(TILE_BUILD)/%.sha256
+	$(call layout,flow/omu_tile/$*.tcl,$(TILE_BUILD),$(TILE_BUILD)/$*.log)
+
+# One session for each corner, so no view takes another corner's delays.
+$(TILE_VIEWS) &: $(TILE_BUILD)/views/inputs.sha256
+	$(foreach corner,SS TT FF,VIEW_CORNER=$(corner) $(call layout,flow/omu_tile/views.tcl,$(TILE_BUILD),$(TILE_BUILD)/views/views_$(corner).log) &&) true
+
+# GDS by merging the kit's cell layouts into the routed DEF.
+$(TILE_BUILD)/route.def: $(TILE_BUILD)/route.odb
+$(TILE_BUILD)/omu_tile.gds: $(TILE_BUILD)/route.def flow/lib/stream_gds.py
+	$(STREAM) omu_tile $< $@ > $(TILE_BUILD)/stream.log 2>&1
+
+# TOP
+TOP_SYNTH_INPUTS := $(RTL) constraints/omu.func.sdc tools/synth.tcl
+$(eval $(call content_stamp,$(TOP_BUILD)/synth/inputs.sha256,$(TOP_SYNTH_INPUTS)))
+$(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth/inputs.sha256
+	$(call synthesize,omu,$(TOP_BUILD)/synth,constraints/omu.func.sdc,$(RTL),omu_tile)
+
+TOP_SETUP := $(FLOW_LIB) flow/omu/setup.tcl constraints/omu.func.sdc $(TILE_VIEWS)
+TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/synth.v $(TOP_SETUP) flow/omu/floorplan.tcl flow/omu/pdn.tcl
+TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.odb $(TOP_SETUP) flow/omu/place.tcl
+TOP_CTS_INPUTS := $(TOP_BUILD)/place.odb $(TOP_SETUP) flow/omu/cts.tcl
+TOP_ROUTE_INPUTS := $(TOP_BUILD)/cts.odb $(TOP_SETUP) flow/omu/route.tcl
+
+$(eval $(call content_stamp,$(TOP_BUILD)/floorplan.sha256,$(TOP_FLOORPLAN_INPUTS)))
+$(eval $(call content_stamp,$(TOP_BUILD)/place.sha256,$(TOP_PLACE_INPUTS)))
+$(eval $(call content_stamp,$(TOP_BUILD)/cts.sha256,$(TOP_CTS_INPUTS)))
+$(eval $(call content_stamp,$(TOP_BUILD)/route.sha256,$(TOP_ROUTE_INPUTS)))
+
+$(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.sha256
+	$(call layout,flow/omu/$*.tcl,$(TOP_BUILD),$(TOP_BUILD)/$*.log)
+
+$(TOP_BUILD)/route.def: $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/omu.gds: $(TOP_BUILD)/route.def $(TILE_BUILD)/views/omu_tile.lef $(TILE_BUILD)/omu_tile.gds flow/lib/stream_gds.py
+	$(STREAM) omu $< $@ $(TILE_BUILD)/views/omu_tile.lef $(TILE_BUILD)/omu_tile.gds > $(TOP_BUILD)/stream.log 2>&1
+
+$(TOP_BUILD)/views/omu.lef: $(TOP_BUILD)/route.odb flow/omu/views.tcl
+	$(call layout,flow/omu/views.tcl,$(TOP_BUILD),$(TOP_BUILD)/views.log)
+
+# CHECKS
+# The scan shift runs on the routed netlists, the top's with the tiles inside.
+scan-check: $(TILE_BUILD)/route.def $(TOP_BUILD)/route.def $(TILE_VIEWS)
+	scripts/scan_shift.sh omu_tile
+	scripts/scan_shift.sh omu
+
+check-floorplan: $(TILE_BUILD)/place.def $(TOP_BUILD)/place.def
+	LEVEL=omu_tile DEF=$(TILE_BUILD)/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+	LEVEL=omu DEF=$(TOP_BUILD)/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+$(TILE_BUILD)/place.def: $(TILE_BUILD)/place.odb
+$(TOP_BUILD)/place.def: $(TOP_BUILD)/place.odb
+
+# PICTURES
+pictures: doc/omu_tile.png doc/omu.png
+doc/omu_tile.png: $(TILE_BUILD)/route.def scripts/layout_picture.tcl
+	LEVEL=omu_tile DEF=$< WIDTH=240 OUT=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(TILE_BUILD)/picture.log 2>&1
+doc/omu.png: $(TOP_BUILD)/route.def $(TILE_VIEWS) scripts/layout_picture.tcl
+	LEVEL=omu DEF=$< WIDTH=960 OUT=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+
+# IR maps of each rail, from the last sign-off run of each level.
+ir-maps:
+	python3 scripts/ir_map.py build/signoff/omu_tile/ir doc/omu_tile
+	python3 scripts/ir_map.py build/signoff/omu/ir doc/omu
+
+# SIGN-OFF
+# The tile first: the top's run needs the tile's run on the same GDS. Both
+# levels and the own checks run even where one fails, and the target fails
+# at the end.
+signoff: views gds
+	signoff run signoff/omu_tile.toml; tile=$$?; \
+	signoff run signoff/omu.toml; top=$$?; \
+	$(MAKE) scan-check check-floorplan && test $$tile -eq 0 && test $$top -eq 0
+
+clean:
+	rm -rf $(TILE_BUILD) $(TOP_BUILD)
+
+FORCE:

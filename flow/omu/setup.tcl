@@ -1,0 +1,15 @@
+source flow/lib/platform.tcl
+source flow/lib/scan.tcl
+
+set build $::env(BUILD)
+set func_sdc constraints/omu.func.sdc
+set tile_views build/omu_tile/views
+set tiles [lmap index {0 1 2 3 4 5 6 7} {string cat u_tile $index}]
+
+proc read_tile_views {lef} {
+    global tile_views
+    if {$lef} {
+        read_lef $tile_views/omu_tile.lef
+    }
+    read_liberty $tile_views/omu_tile_ss.lib
+}

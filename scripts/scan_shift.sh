@@ -1,0 +1,76 @@
+#!/bin/bash
+set -euo pipefail
+
+level=$1
+def=${DEF:-build/$level/route.def}
+work=build/$level/scan
+mkdir -p $work
+library=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+# CELL MODELS
+# Cell models come from the kit's Liberty. The clock gate's latch has no
+# function there, so its model is written here.
+if [ ! -s build/scan_cells.v ]; then
+    mkdir -p build/scan_cells
+    reads=""
+    for group in AO OA SIMPLE INVBUF; do
+        for flavor in LVT SLVT; do
+            zcat $library/asap7sc7p5t_${group}_${flavor}_TT_nldm_*.lib.gz > build/scan_cells/${group}_${flavor}.lib
+            reads="$reads read_liberty -ignore_miss_func build/scan_cells/${group}_${flavor}.lib;"
+        done
+    done
+    reads="$reads read_liberty -ignore_miss_func $library/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib;"
+    yosys -q -p "$reads write_verilog -noattr build/scan_cells/liberty.v" > build/scan_cells/yosys.log 2>&1
+    cat build/scan_cells/liberty.v - > build/scan_cells.v <<'MODEL'
+module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  reg enable;
+  always @(CLK or ENA or SE) if (!CLK) enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+MODEL
+fi
+
+# NETLISTS
+# NETLIST names a netlist of this level to take in place of the routed one.
+if [ -n "${NETLIST:-}" ]; then
+    netlists=$NETLIST
+else
+    LEVEL=$level DEF=$def OUT=$work/$level.v openroad -no_splash -exit scripts/write_netlist.tcl > $work/netlist.log 2>&1
+    netlists="$work/$level.v"
+fi
+if [ "$level" = omu ]; then
+    LEVEL=omu_tile DEF=${TILE_DEF:-build/omu_tile/route.def} OUT=$work/omu_tile.v \
+        openroad -no_splash -exit scripts/write_netlist.tcl >> $work/netlist.log 2>&1
+    netlists="$netlists $work/omu_tile.v"
+fi
+
+# CHAIN LENGTHS
+# Lines of the chain files: scan_in port, scan_out port, flop count, flops.
+# At the top, chain 4t+c runs through chain c of tile t.
+chain_length() {
+    awk -v port="scan_in[$2]" '$1 == port { print $3 }' $1
+}
+: > $work/lengths.hex
+if [ "$level" = omu ]; then
+    chains=38
+    for chain in $(seq 0 31); do
+        printf '%x\n' "$(chain_length build/omu_tile/scan_chains.txt $((chain % 4)))" >> $work/lengths.hex
+    done
+    for chain in $(seq 32 37); do
+        printf '%x\n' "$(chain_length build/omu/scan_chains.txt $chain)" >> $work/lengths.hex
+    done
+    define=-DTOP
+else
+    chains=4
+    for chain in $(seq 0 3); do
+        printf '%x\n' "$(chain_length build/omu_tile/scan_chains.txt $chain)" >> $work/lengths.hex
+    done
+    define=
+fi
+
+# SIMULATION
+rm -rf $work/obj
+verilator --binary --timing -j 8 -O1 --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+    -DCHAINS=$chains $define --top-module scan_shift_tb --Mdir $work/obj \
+    scripts/scan_shift_tb.sv build/scan_cells.v $netlists > $work/verilator.log 2>&1
+$work/obj/Vscan_shift_tb +lengths=$work/lengths.hex +verilator+rand+reset+2 | tee $work/shift.log
