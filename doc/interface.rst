@@ -617,8 +617,9 @@ Core reset (``rst_n``)
   normally.
 * While the core is in reset, as seen through the APB domain's synchroniser, an
   APB access completes at once with ``apb_pslverr``, and a read returns 0. An
-  access already waiting for the core when it enters reset also completes with
-  ``apb_pslverr``.
+  access waiting for the core when it enters reset completes with
+  ``apb_pslverr`` unless the core had already answered it, in which case that
+  answer stands.
 
 APB reset (``presetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -628,7 +629,9 @@ APB reset (``presetn``)
 * A write in progress when ``presetn`` falls either takes effect in full or not
   at all; which one is free.
 * An access started in the first cycle after ``presetn`` rises is handled
-  normally, after any wait that the earlier access still needs.
+  normally, after any wait that the earlier access still needs. It may begin
+  while the slave is still leaving reset, and ``apb_pready`` stays low until
+  then.
 
 Test
 ----

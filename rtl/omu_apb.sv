@@ -73,7 +73,9 @@ module omu_apb (
   assign paddr_low_unused = apb_paddr[1:0];
 
   // ACCESS CONTROL
-  assign setup = apb_psel & ~apb_penable & ~ready_q;
+  // An access is taken in its setup or its access phase, so one that began
+  // while the slave was still leaving presetn is not missed.
+  assign setup = apb_psel & ~ready_q;
   assign capture = setup & ~core_down;
 
   always_ff @(posedge pclk) begin

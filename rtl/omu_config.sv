@@ -109,7 +109,7 @@ module omu_config #(
   assign refused = (is_base_lo | is_base_hi) & busy_q;
 
   assign perform = request_sync & ~acknowledge_q;
-  assign write_taken = perform & ~stale_q & request_write & writable & ~refused;
+  assign write_taken = perform & rst_n & ~stale_q & request_write & writable & ~refused;
   assign settings_write = write_taken & (is_ctrl | is_threshold | is_base_lo | is_base_hi);
   assign base_write = write_taken & (is_base_lo | is_base_hi);
 
@@ -149,23 +149,28 @@ module omu_config #(
   end
 
   // HANDSHAKE
+  // The answer registers keep running through a core reset, so an answer
+  // given before the reset stays stable until the APB side has taken it.
+  // A request seen during or after the reset is answered with an error.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stale_q <= 1'b1;
-      acknowledge_q <= 1'b0;
-      rdata_q <= 32'd0;
-      error_q <= 1'b0;
       in_reset_q <= 1'b1;
     end else begin
       in_reset_q <= 1'b0;
       if (!request_sync) begin
         stale_q <= 1'b0;
-        acknowledge_q <= 1'b0;
-      end else if (!acknowledge_q) begin
-        acknowledge_q <= 1'b1;
-        error_q <= stale_q | ~known | (request_write & ~writable) | (request_write & refused);
-        rdata_q <= (stale_q | request_write | ~known) ? 32'd0 : read_value;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!request_sync) begin
+      acknowledge_q <= 1'b0;
+    end else if (!acknowledge_q) begin
+      acknowledge_q <= 1'b1;
+      error_q <= stale_q | ~rst_n | ~known | (request_write & ~writable) | (request_write & refused);
+      rdata_q <= (stale_q | ~rst_n | request_write | ~known) ? 32'd0 : read_value;
     end
   end
 
