@@ -38,9 +38,6 @@ set_false_path -hold -from [get_ports presetn]
 set_case_analysis 0 [get_ports scan_en]
 # The test mode pin is low in the functional mode.
 set_case_analysis 0 [get_ports test_mode]
-# scan_in reaches only the scan inputs of flops, which the scan_en held low
-# above leaves unselected, though their setup checks stay.
-set_false_path -from [get_ports scan_in*]
 # Every scan output is its chain ANDed with test_mode, so it stays low in this
 # mode. The tiles' timing views still carry the arcs, which shift needs.
 set_false_path -to [get_ports scan_out*]

@@ -14,9 +14,6 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports scan_en]
 # The test mode pin is low in the functional mode.
 set_case_analysis 0 [get_ports test_mode]
-# scan_in reaches only the scan inputs of flops, which the scan_en held low
-# above leaves unselected, though their setup checks stay.
-set_false_path -from [get_ports scan_in*]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

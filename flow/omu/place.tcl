@@ -34,6 +34,9 @@ stitch_scan_chain scan_in\[37\] scan_out\[37\] $flops
 lappend chains [list scan_in\[37\] scan_out\[37\] $flops]
 write_scan_chains $build/scan_chains.txt $chains
 
+# The chain output gates are new cells: join their supply pins.
+global_connect
+
 # REPAIR AND LEGALIZATION
 # Every port that switches gets its own buffer at the edge.
 buffer_ports

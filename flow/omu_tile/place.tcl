@@ -20,6 +20,9 @@ foreach flops [order_scan_chains [scan_flops] 4] {
 }
 write_scan_chains $build/scan_chains.txt $chains
 
+# The chain output gates are new cells: join their supply pins.
+global_connect
+
 # REPAIR AND LEGALIZATION
 # Every port that switches gets its own buffer at the edge.
 buffer_ports

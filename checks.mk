@@ -1,0 +1,48 @@
+# LAYOUT CHECKS
+# Flat timing across the hierarchy, the SLVT share and the clock tree, none of
+# which the sign-off run judges. A level is read from its last sign-off run
+# where that run is newer than its DEF, else from the DEF of CHECK_STAGE.
+CHECKS_BUILD := build/checks
+CHECK_STAGE ?= route
+
+signed_off = $(shell test build/signoff/$(1)/layout/final.v -nt build/$(1)/$(CHECK_STAGE).def && echo yes)
+level_netlist = $(if $(call signed_off,$(1)),build/signoff/$(1)/layout/final.v,$(CHECKS_BUILD)/$(1)/$(CHECK_STAGE).v)
+level_spef = $(if $(call signed_off,$(1)),build/signoff/$(1)/parasitics/$(2).spef,$(CHECKS_BUILD)/$(1)/$(CHECK_STAGE).spef)
+
+FLAT_INPUTS := $(call level_netlist,omu_tile) $(call level_netlist,omu) \
+    $(foreach corner,SS FF,$(call level_spef,omu_tile,$(corner)) $(call level_spef,omu,$(corner)))
+
+.PHONY: layout-checks check-flat-timing check-slvt check-clock-tree
+
+layout-checks: check-flat-timing check-slvt check-clock-tree
+
+# NETLIST AND PARASITICS OF A STAGE
+$(CHECKS_BUILD)/%.v $(CHECKS_BUILD)/%.spef: build/%.def scripts/export_level.tcl scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	LEVEL=$(patsubst %/,%,$(dir $*)) DEF=$< OUT=$(CHECKS_BUILD)/$*.v SPEF=$(CHECKS_BUILD)/$*.spef \
+	    openroad -no_splash -exit scripts/export_level.tcl > $(CHECKS_BUILD)/$*.export.log 2>&1
+
+# FLAT SESSIONS
+# $(call flat_session,SCRIPT,MODE,CORNER,NAME): one mode and corner a session.
+# Its report is printed, or a failure where it wrote none.
+flat_session = rm -f $(CHECKS_BUILD)/$(4).rpt; \
+    MODE=$(2) CORNER=$(3) REPORT=$(CHECKS_BUILD)/$(4).rpt \
+    TILE_NETLIST=$(call level_netlist,omu_tile) TOP_NETLIST=$(call level_netlist,omu) \
+    TILE_SPEF=$(call level_spef,omu_tile,$(3)) TOP_SPEF=$(call level_spef,omu,$(3)) \
+    $(call layout,$(1),$(CHECKS_BUILD),$(CHECKS_BUILD)/$(4).log) || failed=1; \
+    cat $(CHECKS_BUILD)/$(4).rpt 2> /dev/null || echo "FAIL $(4): no report, see $(CHECKS_BUILD)/$(4).log";
+
+check-flat-timing: $(FLAT_INPUTS) scripts/flat_design.tcl scripts/flat_timing.tcl
+	@mkdir -p $(CHECKS_BUILD)/flat
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,SS FF,$(call flat_session,scripts/flat_timing.tcl,$(mode),$(corner),flat/$(mode)_$(corner)))) \
+	test $$failed -eq 0
+
+check-clock-tree: $(FLAT_INPUTS) scripts/flat_design.tcl scripts/clock_tree.tcl
+	@mkdir -p $(CHECKS_BUILD)/clock
+	@failed=0; \
+	$(foreach corner,SS FF,$(call flat_session,scripts/clock_tree.tcl,func,$(corner),clock/$(corner))) \
+	test $$failed -eq 0
+
+check-slvt: $(call level_netlist,omu_tile) $(call level_netlist,omu) scripts/slvt_share.py
+	python3 scripts/slvt_share.py omu_tile=$(call level_netlist,omu_tile) omu=$(call level_netlist,omu)
