@@ -389,7 +389,10 @@ from the opacity state of the micro-triangle hit.
   unless the ray has already ended.
 
 When a ray's total reaches ``THRESHOLD`` or more, it ends with outcome 2. When
-an opaque state and the threshold end a ray together, the outcome is 1.
+an opaque state and the threshold end a ray together, the outcome is 1. With
+``THRESHOLD`` at 0 every ray ends with outcome 2 at its first decided hit or at
+its end marker, whichever comes first. The format is a property of the hit,
+so one block may be read as 2-state by one hit and as 4-state by another.
 
 Hits of a ray that has ended are dropped. If any shader call has left for a ray
 that ends, one cancel record follows it on the same call lane.
@@ -485,6 +488,9 @@ Records with errors
      - dropped, ``STALE_COUNT`` + 1
    * - a hit of a ray that has ended but not committed
      - dropped, not counted
+
+The error checks come first: a record dropped as an error neither opens a
+ray nor touches its slot, and is not counted as stale.
 
 A record whose generation differs from that of a committed slot opens a new
 ray. After a core reset every slot is free, and the first record for it opens a
@@ -615,7 +621,8 @@ Core reset (``rst_n``)
 * ``hit_ready`` rises a fixed number of cycles after ``rst_n`` rises, on every
   port in the same cycle, and a record accepted in that first cycle is handled
   normally.
-* While the core is in reset, as seen through the APB domain's synchroniser, an
+* While the core is in reset, as seen through the APB domain's two-stage
+  synchroniser (so for up to three ``pclk`` cycles after the reset ends), an
   APB access completes at once with ``apb_pslverr``, and a read returns 0. An
   access waiting for the core when it enters reset completes with
   ``apb_pslverr`` unless the core had already answered it, in which case that
