@@ -390,8 +390,9 @@ from the opacity state of the micro-triangle hit.
 
 When a ray's total reaches ``THRESHOLD`` or more, it ends with outcome 2. When
 an opaque state and the threshold end a ray together, the outcome is 1. With
-``THRESHOLD`` at 0 every ray ends with outcome 2 at its first decided hit or at
-its end marker, whichever comes first. The format is a property of the hit,
+``THRESHOLD`` at 0 every ray ends at its first decided hit, with outcome 1
+if that hit is opaque and 2 otherwise, and a ray with no hit ends at its end
+marker with outcome 2. The format is a property of the hit,
 so one block may be read as 2-state by one hit and as 4-state by another.
 
 Hits of a ray that has ended are dropped. If any shader call has left for a ray
