@@ -1,0 +1,332 @@
+Wellfleet-OMU plan
+==================
+
+Wellfleet-OMU is the opacity micromap occlusion unit of a ray-tracing core. It
+takes eight hit records a cycle from the triangle test array, sends each to the
+tile that owns its ray, turns the hit's barycentrics into a micro-triangle
+index, reads the opacity state from a small buffer of micromap blocks, and
+updates the ray's transmittance. Results and any-hit shader calls leave on the
+north edge. The unit is built in ASAP7 at 1.0 GHz as one hardened tile placed
+eight times and a top level, with no macros. What is seen at the ports and
+registers is specified in ``interface.rst``; this document describes how the
+unit is built and why its sizes are what they are.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - levels
+     - ``omu`` (top), ``omu_tile`` (hardened, ``u_tile0`` to ``u_tile7`` west to east)
+   * - clocks
+     - ``clk`` (core, 1.0 GHz), ``pclk`` (APB4, 100 MHz, asynchronous)
+   * - resets
+     - ``rst_n`` (core), ``presetn`` (APB), both active low
+   * - modes
+     - ``func``, ``shift``
+   * - sizing parameter
+     - ``RAYS_PER_TILE`` in ``rtl/omu_pkg.sv``, 32
+
+Data flow
+---------
+
+Crossbar
+~~~~~~~~
+
+Each hit port has a port slice at the south edge, below its own tile. The slice
+registers the record, holds it in a two-entry skid buffer and drives
+``hit_ready`` from a register, gated low by the reset synchroniser's output so
+that no record is taken while the reset takes effect. Every slice drives, for
+each entry it holds, a valid bit and the destination tile onto an east-west
+bus in the south band, together with the head record and its kind.
+
+Allocation is replicated. The lane selector of each tile and every port slice
+run the same allocator module on the same broadcast bits, with a rotating
+priority per tile, so no signal crosses the strip twice in a cycle. A tile gets
+at most two records a cycle and only while its credit counter allows. The
+counter starts at eight, the depth of the tile's input FIFO, and each credit
+that the tile returns is one freed entry.
+
+Records for one tile are granted in acceptance order. When a record enters a
+slice, it stores a mask of the entries of other slices that are bound for the
+same tile, and each mask bit clears when that entry leaves. A record is granted
+only with an empty mask. Since a bit is cleared by its own entry's departure,
+a reused entry position can never hold up a younger record, and the rule
+cannot deadlock. This goes beyond the first plan, which held back only end
+markers and only behind head records (review rows S1 and S2).
+
+A record accepted at a hit port reaches its tile's input two cycles later,
+the same for every port and tile.
+
+Tile pipeline
+~~~~~~~~~~~~~
+
+Each tile has two lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - IN
+     - eight-record input FIFO at the south pins, two writes and two reads a
+       cycle; its free entries are the crossbar's credits
+   * - T0
+     - generation, end and ended checks against the ray table; pending count
+       of the ray raised
+   * - T1
+     - FP32 unpack and scale by ``2^(level+12)`` into fixed point
+   * - T2
+     - clamp, orientation, hierarchical index; tag compare against the three
+       buffered blocks
+   * - T3
+     - state read from the block buffer for both lanes; ray table read with
+       T4's write forwarded; sum of the two lanes' attenuations and the
+       same-ray match
+   * - T4
+     - one add of the old value and the sum beside old + sum - threshold;
+       decision and write
+   * - T5
+     - result and shader-call queues, fill request register, at the north pins
+
+The ray table read-modify-write was split between T3 and T4 because read,
+select, add, saturation, compare and write-back take about 1,060 ps at SS in
+one stage (review row R9). T4 keeps one 16-bit add and a compare that runs
+beside it.
+
+``ended`` is written in T4 and read in T0 in the next cycle, so a hit of the
+same ray that enters the tile five or more cycles after an opaque hit is
+dropped at T0 and never reaches the tag compare. The requirement is six
+cycles, which leaves one cycle of margin.
+
+Block buffer
+~~~~~~~~~~~~
+
+Three slots of 512 bits hold one decoded micromap block each, in flip-flops,
+each 256-bit half behind its own clock gate so a fill beat clocks only the half
+it writes. Each slot has a tag, valid, filling and a reference count of the
+hits in flight that need it. The read is split into bank and offset fields:
+index bits 7:6 (bit 7 alone for 2-state blocks) select the bank, and the
+offset mux inside every bank runs in parallel with the slot select. This is
+the bank-and-offset split of *LoReB Hybrid Pipeline for FFT Computation*,
+section 3 (Conflict-Free Memory Access), with the bank taken from the most
+significant bits of the index. Every index bit comes from a T2 register, so
+the bank select is ready at the start of T3.
+
+Misses and fills
+~~~~~~~~~~~~~~~~
+
+A hit whose block is not buffered goes to an eight-entry miss queue. A free
+slot (reference count zero, not filling) is chosen least recently used, and one
+fill request is made for it. When both beats have arrived the waiting hits
+replay into T3 ahead of new hits, and T0 to T2 stall behind the input FIFO
+meanwhile. A full miss queue stalls T2. Fills never wait on hits, so waiting
+cannot deadlock. A miss that has waited 64 cycles for a slot stops new records
+leaving the FIFO until a slot drains, so no miss starves.
+
+A replay takes a free T3 lane when one comes, and after four cycles of waiting
+it stalls T0 to T2 to make one. Stalling at once cost the tile about 8% of its
+rate in the first workload runs (1.81 against 1.96 records a cycle).
+
+Rules from the models
+~~~~~~~~~~~~~~~~~~~~~
+
+The protocol models (``models/README.rst``) settled these rules, which the
+RTL follows:
+
+* A slot that a T2 tag compare matches in the current cycle is not free, even
+  though its reference count rises only at the end of the cycle.
+* A miss compares its block again against the valid and filling tags when it
+  reserves a slot, so two misses to one block make one fill request.
+* The reference count covers hits that wait in the miss queue on a filling
+  slot, and a waiting hit replays when its slot is valid.
+* T0 to T4 hold while either call queue has fewer than two free entries, so a
+  stalled ``call_ready`` never loses a call. A cancel record waits in the
+  table as cancel owed until its queue has room, and once queued it counts as
+  a call in flight until it is accepted.
+* T0 treats lane 0 as older than lane 1.
+* An unknown hit decided in the same cycle as the hit that ends its ray
+  issues no call.
+* The five-cycle opaque kill holds when T0 to T2 advance. A replay, a full
+  miss queue or the call-queue hold can stop the opaque hit in T1 or T2, and
+  a same-ray hit then reaches T4 and is dropped there, after its tag compare.
+  The requirement's six cycles are stated without contention, which excludes
+  these stalls.
+* The stray-beat rule catches beats for slots that are not filling and beats
+  out of order. A beat of a cancelled fill for a slot that has been reserved
+  again cannot be told from a real one, so the tile relies on the L1
+  cancelling its fills at a core reset.
+
+At the top, the tiles' fill requests meet a round-robin arbiter at the north
+centre and leave through the ``fill_req_*`` registers, with the address formed
+as ``BASE + 64 * block``. The fill return register at the north centre drives
+a broadcast bus along the north band, and the valid bit is decoded per tile
+from the tag.
+
+Ray table and commit
+~~~~~~~~~~~~~~~~~~~~
+
+The table has ``RAYS_PER_TILE`` entries, each behind its own clock gate, with
+the state (free, open, committed), generation, 16-bit saturating attenuation,
+pending-hit count, calls in flight and the flags end seen, ended, calls issued
+and cancel owed. A ray commits when its end marker has passed, its pending
+count is zero, and all its calls and its cancel record have been accepted at
+the top's ``call_*`` ports. The top reports each accepted call back to its
+tile one cycle after the handshake, so a result can never leave ahead of a
+call of its ray.
+
+Results and calls
+~~~~~~~~~~~~~~~~~
+
+Two merge chains, one from each end, carry results and calls from tile to tile
+with a register above each channel, and meet at the north centre, where a final
+merge feeds the two result and two call lanes. Call lane ``k`` of a tile stays
+on lane ``k`` through the chain, so a ray's calls and its cancel record keep
+their order. A tile's output reaches the ports three cycles after its
+handshake for tiles 3 and 4 and one more per tile further out.
+
+Registers and resets
+~~~~~~~~~~~~~~~~~~~~
+
+The APB4 slave and the ``presetn`` synchroniser sit in the west end. Each
+setting has one copy, in the ``clk`` domain, reached through a four-phase
+request and acknowledge handshake with two-flop synchronisers in both
+directions. The request's address and data are held stable while it is
+pending, so they cross as qualified data. A synchronised core-in-reset flag
+ends any access at once with ``apb_pslverr`` while the core is in reset.
+Configuration reaches the tiles through one register per tile in the north
+band.
+
+Each domain has one reset synchroniser with asynchronous assertion. Inside,
+every flip-flop has a synchronous reset or none, because no ASAP7 scan flop has
+an asynchronous one, and every clock gate's enable includes its domain's reset
+so that gated flops are reset too. The ``clk`` reset is retimed by a balanced
+register tree, so every tile and port slice leaves reset on the same cycle and
+``hit_ready`` rises seven cycles after ``rst_n``.
+
+Throughput
+----------
+
+A tile accepts two records a cycle, so eight hits a cycle are sustained
+whenever no tile is offered more than two in a cycle. The bench's workload run
+measures it, and also serves as the power virus: every hit translucent, one new
+block per tile every 16 cycles so that fill returns run back to back, all other
+hits on buffered blocks, and the threshold above every ray's total.
+
+Floorplan
+---------
+
+The figures below are from the first synthesis and placement
+(``runs/README.rst``, run 1).
+
+Tile
+~~~~
+
+The tile's cell area is counted with every flop at the size of its scan twin,
+which replaces it after the floorplan. At 58% starting utilization and an
+outline twice as tall as wide, 4,023 um2 of cells give a core of
+61.07 x 120.15 um. Hit lanes, credits, reset, clock and test pins are on the
+south edge, and fill, result, call, configuration and status pins on the north
+edge, so hit data crosses the tile from south to north and fill data enters
+beside the block buffer. The clock pin is at the middle of the south edge,
+under its column's tap.
+
+Top
+~~~
+
+The band heights, not the cell area, set the die. The tiles block M1 to M6 and
+M7 runs north-south, so every east-west wire of the top runs in a band. M2, M4
+and M6 give about 62 horizontal tracks per um together, and 40% of them are
+left for through wires once cell pins, rails and straps are counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - basis
+   * - south band
+     - 36.2 um
+     - 928 east-west wires: eight broadcast records with valid, destination and
+       order bits, and each column's scan, credit and reset wires
+   * - north band
+     - 24.8 um
+     - 638 wires: fill return, the merge chain's two results and two calls,
+       fill requests, configuration and call acknowledgements
+   * - die
+     - 741.96 x 185.49 um
+     - height = tile + bands + two margins of eight rows; width = 4 x height
+   * - channels
+     - 9.99 um
+     - at most 10 um
+   * - ends
+     - 91.7 um each
+     - what the 4:1 strip leaves; the west end holds APB, test and ``pclk``
+       logic
+
+Each hit port's pins lie below its tile. Fill, result and call pins are in the
+central 150 um of the north edge, and APB and test pins on the west edge.
+
+Clocks
+------
+
+``clk`` enters at the south centre. A placed, balanced tree runs east and west
+along the south band to one tap per tile column and one at the north centre,
+with branches of equal length. A linear trunk would lag the end taps by 67 to
+92 ps and spread the port registers past their window (review row R8), so the
+taps are held within 10 ps of each other. Each column tap drives the tile's
+``clk`` pin and that column's band registers, and the top balances to the
+tile's insertion delay as its Liberty gives it. ``pclk`` has a small tree in the
+west end.
+
+Clock gates are the ASAP7 integrated clock gate behind ``omu_clock_gate``, with
+the test enable on ``scan_en``. Gated groups are each pipeline stage of each
+lane, each half of each buffer slot, each ray table entry, each input FIFO
+entry and each lane register pair.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers: hits 400 ps
+in and out, fill request and return 500 ps, results and shader calls 450 ps,
+APB 5 ns each way. The tile's own ports meet top registers just south or north
+of it, so each side of a tile boundary gets 300 ps of the period. The fill
+return is the exception: it runs up to 360 um along the north band from one
+register at the centre, so 450 ps of its period lie outside the tile.
+
+Test
+----
+
+Full scan: four chains in each tile, of about 1,590 flops each, and six at the
+top, five on ``clk`` and one on ``pclk``, 38 in all. No chain mixes clocks or
+levels. The two stages of each reset synchroniser are the only flops left out.
+ASAP7's scan flop has only an inverted output, so the chains invert, and the
+chain outputs are gated by ``test_mode`` so that ``scan_out`` stays low in
+functional operation.
+
+Power
+-----
+
+Tile grid: M1 and M2 rails, M5 and M6 straps, pins on M6. Top: the same in the
+bands and ends, M7 straps that land on the tiles' M6 straps, and wide M8 and M9
+straps. VDD and VSS bumps alternate on a 50 um grid over the whole die, each
+modelled as feed points on the M9 straps under a 20 um pad, and nothing else
+feeds the grid.
+
+Static drop is linear in current, so 3% at 1.25 times the virus power is 2.4%
+at the virus power, which is what the sign-off run measures. It is shared out
+as 2.1% for the top (bumps to the tile pins and band cells) and 0.3% for the
+tile (its pins to its rails), because the bump pitch leaves the top little room
+and a tile's own grid can be made as dense as it needs.
+
+Verification
+------------
+
+One self-checking top-level testbench, written from ``interface.rst`` with a
+SystemVerilog reference model as its scoreboard, tests the tile where it
+stands. Its runs and what they cover are listed in ``tb/README.rst``. The fill
+and slot protocol and the ray table pipeline were model-checked before their
+RTL was written (``models/README.rst``).
