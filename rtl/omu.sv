@@ -65,6 +65,7 @@ module omu (
   logic [47:0]  bus_entry_tile;
   logic [7:0]   bus_head_pointer;
   logic [7:0]   bus_request;
+  logic [7:0]   bus_follow;
   logic [767:0] bus_head_data;
   logic [23:0]  bus_head_tile;
   logic [15:0]  bus_allow;
@@ -178,12 +179,14 @@ module omu (
       .entry_tile       (bus_entry_tile[6*i +: 6]),
       .head_pointer     (bus_head_pointer[i]),
       .request          (bus_request[i]),
+      .follow           (bus_follow[i]),
       .head_tile        (bus_head_tile[3*i +: 3]),
       .head_data        (bus_head_data[96*i +: 96]),
       .bus_entry_valid  (bus_entry_valid),
       .bus_entry_tile   (bus_entry_tile),
       .bus_head_pointer (bus_head_pointer),
       .bus_request      (bus_request),
+      .bus_follow       (bus_follow),
       .bus_head_tile    (bus_head_tile),
       .bus_allow        (bus_allow),
       .busy             (slice_busy[i])
@@ -196,6 +199,7 @@ module omu (
       .rst_n         (south_rst_n[i]),
       .scan_en       (scan_en),
       .bus_request   (bus_request),
+      .bus_follow    (bus_follow),
       .bus_head_tile (bus_head_tile),
       .bus_head_data (bus_head_data),
       .allow         (bus_allow[2*i +: 2]),

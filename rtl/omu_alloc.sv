@@ -2,6 +2,7 @@
 module omu_alloc (
   input  logic [6:0]  rotation,      // bit i set when port i is at or after the top-priority port
   input  logic [7:0]  request,       // eligible head per port
+  input  logic [7:0]  follow,        // head that may go second, behind the one request for its tile
   input  logic [23:0] destination,   // tile of each port's head
   input  logic [15:0] allow,         // grants each tile can take, 0 to 2
   output logic [7:0]  grant_first,   // granted, lane 0 of its tile
@@ -13,27 +14,36 @@ module omu_alloc (
   logic [7:0] none_ahead;
   logic [7:0] several_ahead;
   logic [1:0] port_allow [8];
+  logic [7:0] contender;
 
   // COMPETITORS WITH PRIORITY
-  // Port k is ahead of port j when it requests the same tile and comes first
+  // Port k is ahead of port j when both want the same tile and k comes first
   // counting from the top-priority port. The rotation is held as a thermometer
   // code, so each priority bit is one gate and settles while the broadcast is
-  // still in flight.
+  // still in flight. Every request ranks above every follower, so a follower
+  // only takes the second lane of a tile whose single request is the head it
+  // follows.
   assign after_start = {1'b1, rotation};
+  assign contender = request | follow;
 
   always_comb begin
+    logic first;
     for (int j = 0; j < 8; j++) begin
       for (int k = 0; k < 8; k++) begin
         if (k < j) begin
-          ahead[j][k] = request[k]
-                      && (destination[3*k +: 3] == destination[3*j +: 3])
-                      && (after_start[k] || !after_start[j]);
-        end else if (k > j) begin
-          ahead[j][k] = request[k]
-                      && (destination[3*k +: 3] == destination[3*j +: 3])
-                      && (after_start[k] && !after_start[j]);
+          first = after_start[k] || !after_start[j];
         end else begin
+          first = after_start[k] && !after_start[j];
+        end
+        if (k == j) begin
           ahead[j][k] = 1'b0;
+        end else if (follow[j]) begin
+          ahead[j][k] = (destination[3*k +: 3] == destination[3*j +: 3])
+                      && (request[k] || (follow[k] && first));
+        end else begin
+          ahead[j][k] = (destination[3*k +: 3] == destination[3*j +: 3])
+                      && request[k]
+                      && first;
         end
       end
     end
@@ -56,8 +66,8 @@ module omu_alloc (
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       port_allow[j] = allow[2*destination[3*j +: 3] +: 2];
-      grant_first[j] = request[j] & none_ahead[j] & (port_allow[j] != 2'd0);
-      grant_second[j] = request[j] & ~none_ahead[j] & ~several_ahead[j] & port_allow[j][1];
+      grant_first[j] = contender[j] & none_ahead[j] & (port_allow[j] != 2'd0);
+      grant_second[j] = contender[j] & ~none_ahead[j] & ~several_ahead[j] & port_allow[j][1];
     end
   end
 

@@ -8,6 +8,7 @@ module omu_lane_select #(
 
   // BROADCAST FROM THE PORT SLICES
   input  logic [7:0]   bus_request,
+  input  logic [7:0]   bus_follow,
   input  logic [23:0]  bus_head_tile,
   input  logic [767:0] bus_head_data,
   output logic [1:0]   allow,          // grants this tile takes next cycle
@@ -27,11 +28,13 @@ module omu_lane_select #(
   logic [95:0]  lane_data_q [2];
 
   logic [7:0]   tile_request;
+  logic [7:0]   tile_follow;
+  logic [7:0]   tile_contender;
   logic [7:0]   grant_first;
   logic [7:0]   grant_second;
   logic [95:0]  first_data;
   logic [95:0]  second_data;
-  logic         two_requests;
+  logic         two_contenders;
   logic         take_first;
   logic         take_second;
   logic [3:0]   credit_next;
@@ -41,13 +44,17 @@ module omu_lane_select #(
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       tile_request[j] = bus_request[j] && (bus_head_tile[3*j +: 3] == TILE);
+      tile_follow[j] = bus_follow[j] && (bus_head_tile[3*j +: 3] == TILE);
     end
   end
+
+  assign tile_contender = tile_request | tile_follow;
 
   // GRANT REPLICA
   omu_alloc u_alloc (
     .rotation     (rotation_q),
     .request      (tile_request),
+    .follow       (tile_follow),
     .destination  ({8{TILE}}),
     .allow        ({8{allow_q}}),
     .grant_first  (grant_first),
@@ -68,16 +75,16 @@ module omu_lane_select #(
   // The grant count is taken from the requests and the allowance rather than
   // from the grants, which keeps it off the end of the allocation path.
   always_comb begin
-    two_requests = 1'b0;
+    two_contenders = 1'b0;
     for (int a = 0; a < 8; a++) begin
       for (int b = a + 1; b < 8; b++) begin
-        two_requests = two_requests | (tile_request[a] & tile_request[b]);
+        two_contenders = two_contenders | (tile_contender[a] & tile_contender[b]);
       end
     end
   end
 
-  assign take_first = (|tile_request) & (allow_q != 2'd0);
-  assign take_second = two_requests & allow_q[1];
+  assign take_first = (|tile_contender) & (allow_q != 2'd0);
+  assign take_second = two_contenders & allow_q[1];
   assign credit_next = credit_q
                      - 4'(take_first)
                      - 4'(take_second)
@@ -115,5 +122,9 @@ module omu_lane_select #(
   assign in_valid = lane_valid_q;
   assign in_data = {lane_data_q[1], lane_data_q[0]};
   assign busy = |lane_valid_q;
+
+  // CHECKS
+  // A follower always has its head requesting beside it.
+  follower_without_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (tile_follow == 8'd0) || (tile_request != 8'd0));
 
 endmodule

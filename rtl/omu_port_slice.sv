@@ -18,6 +18,7 @@ module omu_port_slice #(
   output logic [5:0]   entry_tile,
   output logic         head_pointer,
   output logic         request,
+  output logic         follow,
   output logic [2:0]   head_tile,
   output logic [95:0]  head_data,
 
@@ -26,6 +27,7 @@ module omu_port_slice #(
   input  logic [47:0]  bus_entry_tile,
   input  logic [7:0]   bus_head_pointer,
   input  logic [7:0]   bus_request,
+  input  logic [7:0]   bus_follow,
   input  logic [23:0]  bus_head_tile,
   input  logic [15:0]  bus_allow,
 
@@ -38,6 +40,7 @@ module omu_port_slice #(
   logic        read_pointer_q;
   logic [15:0] older_q [2];           // older records for the same tile, by position
   logic        request_q;
+  logic        follow_q;             // head waits only for another port's head
   logic [2:0]  head_tile_q;
   logic        ready_q;
   logic        enable_q;
@@ -54,6 +57,7 @@ module omu_port_slice #(
   logic [1:0]  write_entry;
   logic [1:0]  valid_next;
   logic [1:0]  clear_next;            // older mask empty after this cycle
+  logic [1:0]  follow_next;           // older mask holds only a head after this cycle
   logic        read_pointer_next;
   logic [2:0]  incoming_tile;
   logic [1:0]  entry_clk;
@@ -68,6 +72,7 @@ module omu_port_slice #(
   omu_alloc u_alloc (
     .rotation     (rotation_q),
     .request      (bus_request),
+    .follow       (bus_follow),
     .destination  (bus_head_tile),
     .allow        (bus_allow),
     .grant_first  (grant_first),
@@ -110,8 +115,10 @@ module omu_port_slice #(
       valid_next[e] = (valid_q[e] & ~(pop & (read_pointer_q == e[0]))) | write_entry[e];
       if (write_entry[e]) begin
         clear_next[e] = clear_after(incoming_match, granted, bus_head_pointer);
+        follow_next[e] = follow_after(incoming_match, granted, bus_head_pointer);
       end else begin
         clear_next[e] = clear_after(older_q[e], granted, bus_head_pointer);
+        follow_next[e] = follow_after(older_q[e], granted, bus_head_pointer);
       end
     end
   end
@@ -125,6 +132,7 @@ module omu_port_slice #(
       enable_q <= 1'b1;
       rotation_q <= 7'h7F;
       request_q <= 1'b0;
+      follow_q <= 1'b0;
       head_tile_q <= 3'd0;
       older_q[0] <= '0;
       older_q[1] <= '0;
@@ -136,6 +144,7 @@ module omu_port_slice #(
       enable_q <= enable;
       rotation_q <= (rotation_q == 7'd0) ? 7'h7F : {rotation_q[5:0], 1'b0};
       request_q <= valid_next[read_pointer_next] & clear_next[read_pointer_next];
+      follow_q <= valid_next[read_pointer_next] & follow_next[read_pointer_next];
       head_tile_q <= write_entry[read_pointer_next]
                    ? incoming_tile
                    : entry_data[read_pointer_next][omu_pkg::HIT_TILE_LSB +: 3];
@@ -175,6 +184,7 @@ module omu_port_slice #(
   assign head_pointer = read_pointer_q;
   assign head_data = entry_data[read_pointer_q];
   assign request = request_q;
+  assign follow = follow_q;
   assign head_tile = head_tile_q;
 
   assign busy = |valid_q;
@@ -187,6 +197,23 @@ module omu_port_slice #(
     for (int j = 0; j < 8; j++) begin
       only_head = pointer[j] ? (mask[2*j+1] & ~mask[2*j]) : (mask[2*j] & ~mask[2*j+1]);
       clear_after = clear_after & ((~mask[2*j] & ~mask[2*j+1]) | (only_head & grant[j]));
+    end
+  endfunction
+
+  // A head whose only older record is the head of one other port may go in
+  // the same cycle as that head, on the second lane. That head has no older
+  // record itself, so it requests. Masks spread over several ports never
+  // follow, which keeps the grants at the last two gates as above.
+  function automatic logic follow_after(input logic [15:0] mask, input logic [7:0] grant, input logic [7:0] pointer);
+    logic head_bit;
+    logic other_bit;
+    logic alone;
+    follow_after = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      head_bit = pointer[j] ? mask[2*j+1] : mask[2*j];
+      other_bit = pointer[j] ? mask[2*j] : mask[2*j+1];
+      alone = (mask & ~(16'b11 << (2*j))) == 16'd0;
+      follow_after = follow_after | (alone & (grant[j] ? other_bit : (head_bit & ~other_bit)));
     end
   endfunction
 
