@@ -53,7 +53,12 @@ that the tile returns is one freed entry.
 Records for one tile are granted in acceptance order. When a record enters a
 slice, it stores a mask of the entries of other slices that are bound for the
 same tile, and each mask bit clears when that entry leaves. A record is granted
-only with an empty mask. Since a bit is cleared by its own entry's departure,
+with an empty mask, or as a follower: when its only older record is the head
+of one other port, it may take lane 1 beside that head in the same cycle.
+Requests always rank above followers, so a follower is granted only with the
+head it follows. Without followers, two ports pinned on one tile fell into a
+pattern in which every record waited for the other port's head and the tile
+took one record a cycle. Since a bit is cleared by its own entry's departure,
 a reused entry position can never hold up a younger record, and the rule
 cannot deadlock. This goes beyond the first plan, which held back only end
 markers and only behind head records (review rows S1 and S2).
@@ -251,7 +256,8 @@ left for through wires once cell pins, rails and straps are counted.
    * - south band
      - 36.2 um
      - 928 east-west wires: eight broadcast records with valid, destination and
-       order bits, and each column's scan, credit and reset wires
+       order bits, and each column's scan, credit and reset wires (the follower
+       flag added 8 more after this count)
    * - north band
      - 24.8 um
      - 638 wires: fill return, the merge chain's two results and two calls,
