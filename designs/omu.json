@@ -67,7 +67,18 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=order",
+      "+test=kill",
+      "+test=sameray",
+      "+test=miss",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=errors",
+      "+test=hotspot",
+      "+test=calls"
     ]
   },
   "spec": "doc/interface.rst",

@@ -56,7 +56,18 @@
     "data": [],
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=order",
+      "+test=kill",
+      "+test=sameray",
+      "+test=miss",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=errors",
+      "+test=hotspot",
+      "+test=calls"
     ]
   },
   "spec": "doc/interface.rst",

@@ -694,11 +694,13 @@ module omu_tb;
   int               window_beats = 0;
   int               window_cycles = 0;
   int               window_stalls[PORTS];
+  int               window_port_records[PORTS];
   int               both_taken_cycles = 0;
   int               pinned_ports[$];
   bit               pinned_check = 1'b0;
   int               pinned_misses = 0;
   int               first_ready_cycle = -1;
+  int               last_take_cycle[PORTS];
   bit               x_check_on = 1'b0;
 
   function automatic void snapshot_registered();
@@ -795,6 +797,7 @@ module omu_tb;
         if (in_core_reset)
           continue;
         hit_accepts_this_cycle[p] = 1;
+        last_take_cycle[p] = cycle;
         records_taken++;
         if (!record.end_marker) begin
           hits_taken++;
@@ -847,9 +850,11 @@ module omu_tb;
     end
     if (window_open) begin
       window_cycles++;
-      for (int p = 0; p < PORTS; p++)
+      for (int p = 0; p < PORTS; p++) begin
         if (hit_valid[p] && !hit_ready[p])
           window_stalls[p]++;
+        window_port_records[p] += hit_accepts_this_cycle[p];
+      end
     end
     reset_edge_seen = 1'b0;
   endfunction
@@ -900,6 +905,7 @@ module omu_tb;
   bit           apb_result_done[int];
   bit           apb_trace = 1'b0;
   int           apb_first_delay = 0;
+  int           apb_last_waits = 0;
 
   initial begin
     apb_request_t request;
@@ -966,6 +972,7 @@ module omu_tb;
       apb_result_data[apb_completed + 1] = read_data;
       apb_result_error[apb_completed + 1] = error;
       apb_result_done[apb_completed + 1] = done;
+      apb_last_waits = waits;
       apb_busy = 1'b0;
       apb_completed++;
     end
@@ -1210,8 +1217,10 @@ module omu_tb;
     window_hits = 0;
     window_beats = 0;
     window_cycles = 0;
-    foreach (window_stalls[p])
+    foreach (window_stalls[p]) begin
       window_stalls[p] = 0;
+      window_port_records[p] = 0;
+    end
   endtask
 
   task automatic close_window();
@@ -1318,7 +1327,29 @@ module omu_tb;
     $display("FIGURE hotspot_%s_end_ns %0.1f", name, $realtime);
     $display("FIGURE hits_per_cycle_hotspot_%s %0.3f", name, rate);
     $display("FIGURE fill_bus_busy_pct_hotspot_%s %0.1f", name, 100.0 * real'(window_beats) / real'(window_cycles));
+
+    // no new blocks: each tile's two pinned ports stay on its newest block,
+    // which is buffered once its fill is back, and must be taken two a cycle
+    for (int t = first; t < first + 4; t++) begin
+      stream_fixed_blocks[t].delete();
+      stream_fixed_blocks[t].push_back(stream_touch_block[t][stream_touch_block[t].size() - 1]);
+      stream_fixed_next[t] = 0;
+    end
+    stream_new_blocks = 1'b0;
+    stream_mode = 0;
+    wait_cycles(40);
+    open_window();
+    wait_cycles(200);
+    close_window();
+    for (int t = first; t < first + 4; t++) begin
+      rate = real'(window_port_records[2 * (t - first)] + window_port_records[2 * (t - first) + 1]) / real'(window_cycles);
+      $display("INFO hotspot %s: tile %0d took %0.3f records a cycle from its two pinned ports", name, t, rate);
+      if (rate < 1.95)
+        report_error($sformatf("hotspot %s: tile %0d took %0.3f records a cycle from two pinned ports on a buffered block, at least 1.95 needed",
+                               name, t, rate));
+    end
     stream_end(1);
+    stream_new_blocks = 1'b1;
   endtask
 
   task automatic test_hotspot();
@@ -1386,7 +1417,7 @@ module omu_tb;
   // An opaque hit on a buffered block, then a same-ray hit on an unbuffered
   // block 5, 6 or 7 cycles later: the later hit must make no fill request.
   task automatic test_kill();
-    int tile = 3;
+    int tile = 0;
     int block_opaque = find_block(1, 40);
     int first;
     int second;
@@ -1436,7 +1467,7 @@ module omu_tb;
   endtask
 
   task automatic test_sameray();
-    int tile = 1;
+    int tile = 0;
     int block_binary = find_block(0, 60);
     int block_four = find_block(1, 80);
     int start;
@@ -1506,7 +1537,7 @@ module omu_tb;
   // ORDER
   task automatic test_order();
     int tile_stalled = 2;
-    int tile_ray = 5;
+    int tile_ray = 0;
     int block_opaque = find_block(1, 33);
     int buried;
     int slot_late = 9;
@@ -1544,23 +1575,23 @@ module omu_tb;
 
     // late hits and end markers around a reused slot
     for (int i = 0; i < 3; i++)
-      void'(queue_record(i, state_hit(6, slot_late, 1'b0, block_opaque, STATE_TRANSLUCENT, 11 + i), cycle + 2));
-    request_close(6, slot_late, 1'b0, 4, cycle + 2);
+      void'(queue_record(i, state_hit(0, slot_late, 1'b0, block_opaque, STATE_TRANSLUCENT, 11 + i), cycle + 2));
+    request_close(0, slot_late, 1'b0, 4, cycle + 2);
     wait_idle(1000, "order, first generation");
-    void'(queue_record(2, state_hit(6, slot_late, 1'b0, block_opaque, STATE_TRANSLUCENT, 40), 0));
-    void'(queue_record(3, end_record(6, slot_late, 1'b0), 0));
+    void'(queue_record(2, state_hit(0, slot_late, 1'b0, block_opaque, STATE_TRANSLUCENT, 40), 0));
+    void'(queue_record(3, end_record(0, slot_late, 1'b0), 0));
     wait_idle(1000, "order, late records of a committed ray");
-    sb.expect_ray(6, slot_late, 0, 100 + 50, 1'b0, "reused slot");
-    ticket = queue_record(1, state_hit(6, slot_late, 1'b1, block_opaque, STATE_TRANSLUCENT, 100), cycle + 2);
-    queue_after(ticket, 5, state_hit(6, slot_late, 1'b0, block_opaque, STATE_TRANSLUCENT, 200));
+    sb.expect_ray(0, slot_late, 0, 100 + 50, 1'b0, "reused slot");
+    ticket = queue_record(1, state_hit(0, slot_late, 1'b1, block_opaque, STATE_TRANSLUCENT, 100), cycle + 2);
+    queue_after(ticket, 5, state_hit(0, slot_late, 1'b0, block_opaque, STATE_TRANSLUCENT, 200));
     wait_accepted(ticket, 100, "order, new generation");
     wait_cycles(4);
-    void'(queue_record(6, state_hit(6, slot_late, 1'b1, block_opaque, STATE_TRANSLUCENT, 50), 0));
+    void'(queue_record(6, state_hit(0, slot_late, 1'b1, block_opaque, STATE_TRANSLUCENT, 50), 0));
     wait_cycles(4);
-    request_close(6, slot_late, 1'b1, 0, cycle + 2);
+    request_close(0, slot_late, 1'b1, 0, cycle + 2);
     wait_cycles(10);
     for (int i = 0; i < 2; i++)
-      void'(queue_record(7, end_record(6, slot_late, 1'b1), 0));
+      void'(queue_record(7, end_record(0, slot_late, 1'b1), 0));
     wait_idle(1000, "order, reused slot");
 
     // hits on seven ports in one cycle, the end marker on the eighth next cycle
@@ -1575,6 +1606,56 @@ module omu_tb;
   endtask
 
   // MISS
+  // 64 cycles of waiting, plus the fixed path from a hit port into the tile
+  // and back to the port's ready, which is 10 cycles in this design
+  localparam int STARVE_STOP_MAX = 64 + 14;
+
+  // Three fills held and a miss on a fourth block: 64 cycles later the tile
+  // must stop taking records. The records offered meanwhile are hits of a ray
+  // that an opaque hit has ended, which the tile drops without a lookup.
+  task automatic miss_starve_stop();
+    int block_first = find_block(0, 40);
+    int ticket;
+    int start;
+    int stop;
+    logic generation_ended;
+    logic generation;
+    warm_block(0, 19, block_first);
+    generation_ended = next_generation(0, 20);
+    sb.expect_ray(0, 20, 1, -1, 1'b0, "ray ended before a starved miss");
+    ticket = queue_record(0, state_hit(0, 20, generation_ended, block_first, STATE_OPAQUE, 1), 0);
+    wait_accepted(ticket, 50, "miss, ending hit");
+    wait_cycles(20);
+    l1_hold[0] = 1'b1;
+    for (int r = 0; r < 3; r++) begin
+      generation = next_generation(0, 21 + r);
+      void'(queue_record(2 + r, make_hit(0, 21 + r, generation, 9'(find_block(0, 60 + 10 * r)), -1, -1, 2), 0));
+      request_close(0, 21 + r, generation, 2 + r, 0);
+    end
+    wait_cycles(20);
+    for (int i = 0; i < 150; i++) begin
+      void'(queue_record(0, state_hit(0, 20, generation_ended, block_first, STATE_OPAQUE, 1), 0));
+      void'(queue_record(1, state_hit(0, 20, generation_ended, block_first, STATE_OPAQUE, 1), 0));
+    end
+    wait_cycles(10);
+    generation = next_generation(0, 24);
+    ticket = queue_record(5, make_hit(0, 24, generation, 9'(find_block(0, 90)), -1, -1, 2), 0);
+    request_close(0, 24, generation, 5, 0);
+    wait_accepted(ticket, 50, "miss, starved miss");
+    start = cycle;
+    while ((cycle - last_take_cycle[0] < 4 || cycle - last_take_cycle[1] < 4) && cycle - start < 300)
+      @(posedge clk);
+    stop = (last_take_cycle[0] > last_take_cycle[1] ? last_take_cycle[0] : last_take_cycle[1]) + 1;
+    $display("INFO the starved tile stopped taking records %0d cycles after the miss", stop - accept_cycle[ticket]);
+    if (stop - accept_cycle[ticket] > STARVE_STOP_MAX || stop - accept_cycle[ticket] < 64)
+      report_error($sformatf("miss: the starved tile stopped taking records %0d cycles after the miss, expected 64 to %0d",
+                             stop - accept_cycle[ticket], STARVE_STOP_MAX));
+    wait_cycles(20);
+    l1_hold[0] = 1'b0;
+    request_close(0, 20, generation_ended, 6, 0);
+    wait_idle(3000, "miss, starved tile");
+  endtask
+
   task automatic test_miss();
     int block_pinned = find_block(0, 200);
     int blocks[3];
@@ -1582,14 +1663,17 @@ module omu_tb;
     int ticket;
     int start;
     int wait_time;
+    int stop;
+    logic generation;
     hit_t hit;
 
     // two ports pinned on one tile take two records every cycle
-    warm_block(2, 0, block_pinned);
-    stream_port_tile[0] = 2;
-    stream_port_tile[1] = 2;
+    warm_block(0, 0, block_pinned);
+    stream_port_tile[0] = 0;
+    stream_port_tile[1] = 0;
     stream_new_blocks = 1'b0;
-    stream_fixed_blocks[2].push_back(block_pinned);
+    stream_fixed_blocks[0].push_back(block_pinned);
+    stream_slots = 24;
     stream_begin(0);
     wait_cycles(30);
     pinned_ports = '{0, 1};
@@ -1601,16 +1685,32 @@ module omu_tb;
     // after which the tile must again take two a cycle
     stream_port_tile[1] = -1;
     wait_cycles(1);
-    stream_port_tile[1] = 2;
+    stream_port_tile[1] = 0;
     wait_cycles(8);
     pinned_check = 1'b1;
     wait_cycles(100);
     pinned_check = 1'b0;
+
+    // a hit that missed must still be replayed while the two ports keep the
+    // tile busy, and its ray must commit
+    block_waiting = find_block(0, 470);
+    generation = next_generation(0, 28);
+    ticket = queue_record(2, make_hit(0, 28, generation, 9'(block_waiting), -1, STATE_TRANSLUCENT, 3), 0);
+    request_close(0, 28, generation, 3, 0);
+    wait_accepted(ticket, 100, "miss, replay under a full stream");
+    start = cycle;
+    while (!(sb.phase[0][28] == SLOT_COMMITTED && sb.generation[0][28] == generation) && cycle - start < 400)
+      @(posedge clk);
+    if (sb.phase[0][28] != SLOT_COMMITTED)
+      report_error("miss: a missed hit was not replayed within 400 cycles while two ports kept its tile busy");
+    else
+      $display("INFO ray with a missed hit committed %0d cycles into a full stream", cycle - start);
     stream_end(1);
+    stream_slots = RAYS_PER_TILE;
     stream_port_tile[0] = -1;
     stream_port_tile[1] = -1;
     if (pinned_misses > 0)
-      report_error($sformatf("miss: ports 0 and 1 pinned on tile 2 were both taken in only %0d of %0d cycles",
+      report_error($sformatf("miss: ports 0 and 1 pinned on tile 0 were both taken in only %0d of %0d cycles",
                              both_taken_cycles, both_taken_cycles + pinned_misses));
     wait_idle(2000, "miss, pinned ports");
 
@@ -1649,36 +1749,37 @@ module omu_tb;
     wait_idle(2000, "miss, four pinned tiles");
 
     // fill the miss queue behind held fills
-    l1_hold[4] = 1'b1;
+    l1_hold[0] = 1'b1;
     for (int i = 0; i < 24; i++) begin
-      hit = make_hit(4, i, next_generation(4, i), 9'(300 + i % 14), -1, -1, 5);
+      hit = make_hit(0, i, next_generation(0, i), 9'(300 + i % 14), -1, -1, 5);
       void'(queue_record(int'(rng.below(PORTS)), hit, 0));
-      request_close(4, i, hit.generation, int'(rng.below(PORTS)), 0);
+      request_close(0, i, hit.generation, int'(rng.below(PORTS)), 0);
     end
     wait_cycles(150);
-    l1_hold[4] = 1'b0;
+    l1_hold[0] = 1'b0;
     wait_idle(3000, "miss, full miss queue");
 
     // three blocks kept busy while a miss on a fourth waits
+    stream_fixed_blocks[0].delete();
     for (int i = 0; i < 3; i++) begin
       blocks[i] = find_block(i % 2, 400 + 10 * i);
-      warm_block(5, i, blocks[i]);
-      stream_fixed_blocks[5].push_back(blocks[i]);
+      warm_block(0, i, blocks[i]);
+      stream_fixed_blocks[0].push_back(blocks[i]);
     end
-    stream_port_tile[2] = 5;
-    stream_port_tile[3] = 5;
+    stream_port_tile[2] = 0;
+    stream_port_tile[3] = 0;
     stream_slots = 24;
     stream_begin(0);
     wait_cycles(20);
     block_waiting = find_block(0, 450);
-    watch_request_cycle[5][block_waiting] = -1;
-    ticket = queue_record(4, make_hit(5, 30, next_generation(5, 30), 9'(block_waiting), -1, STATE_TRANSLUCENT, 3), 0);
+    watch_request_cycle[0][block_waiting] = -1;
+    ticket = queue_record(4, make_hit(0, 30, next_generation(0, 30), 9'(block_waiting), -1, STATE_TRANSLUCENT, 3), 0);
     wait_accepted(ticket, 200, "miss, starved block");
     start = cycle;
-    while (watch_request_cycle[5][block_waiting] < 0 && cycle - start < 400)
+    while (watch_request_cycle[0][block_waiting] < 0 && cycle - start < 400)
       @(posedge clk);
-    wait_time = watch_request_cycle[5][block_waiting] - accept_cycle[ticket];
-    if (watch_request_cycle[5][block_waiting] < 0 || wait_time > 64 + 64)
+    wait_time = watch_request_cycle[0][block_waiting] - accept_cycle[ticket];
+    if (watch_request_cycle[0][block_waiting] < 0 || wait_time > 64 + 64)
       report_error($sformatf("miss: block %0d waited %0d cycles for its fill request while three blocks stayed busy",
                              block_waiting, cycle - accept_cycle[ticket]));
     else
@@ -1687,8 +1788,9 @@ module omu_tb;
     stream_port_tile[2] = -1;
     stream_port_tile[3] = -1;
     stream_slots = RAYS_PER_TILE;
-    request_close(5, 30, sb.generation[5][30], 6, cycle);
+    request_close(0, 30, sb.generation[0][30], 6, cycle);
     wait_idle(3000, "miss, starvation");
+    miss_starve_stop();
 
     // random misses under fill pressure, with stray and repeated beats
     set_block_pools(7, 333);
@@ -1754,9 +1856,13 @@ module omu_tb;
 
     // accesses during the reset
     apb_read(REG_ID, data, 1'b1);
+    if (apb_last_waits != 0)
+      report_error($sformatf("core_reset: a read during the reset took %0d wait states, it must complete at once", apb_last_waits));
     if (data !== 32'd0)
       report_error($sformatf("core_reset: a read during the reset returned %h", data));
     apb_write(REG_THRESHOLD, 32'd77, 1'b1);
+    if (apb_last_waits != 0)
+      report_error($sformatf("core_reset: a write during the reset took %0d wait states, it must complete at once", apb_last_waits));
 
     // a ray offered during the reset is taken in the first cycle of hit_ready
     first_tile = 0;
@@ -1999,7 +2105,7 @@ module omu_tb;
     wait_idle(2000, "errors, enable");
 
     // BASE cannot change while a ray is open
-    ticket = queue_record(2, make_hit(6, 1, 1'b1, 9'(7), -1, -1, 1), 0);
+    ticket = queue_record(2, make_hit(0, 1, 1'b1, 9'(7), -1, -1, 1), 0);
     wait_accepted(ticket, 100, "errors, busy ray");
     wait_cycles(30);
     apb_expect(REG_STATUS, 32'h1, "errors, STATUS while a ray is open");
@@ -2007,7 +2113,7 @@ module omu_tb;
     apb_write(REG_BASE_HI, 32'h12, 1'b1);
     apb_expect(REG_BASE_LO, 32'hFFFF_FFC0, "errors, BASE_LO after a refused write");
     apb_expect(REG_BASE_HI, 32'hFF, "errors, BASE_HI after a refused write");
-    request_close(6, 1, 1'b1, 3, 0);
+    request_close(0, 1, 1'b1, 3, 0);
     wait_idle(2000, "errors, busy ray");
 
     // micro-triangle index at its limits: every hit reads an unknown state, so
@@ -2054,29 +2160,60 @@ module omu_tb;
     set_base(40'h0);
 
     // levels above 4 and slots of 32 or more are dropped and counted
-    generation = next_generation(6, 4);
-    sb.expect_ray(6, 4, 0, 30, 1'b0, "ray with level errors");
-    ticket = queue_record(0, state_hit(6, 4, generation, 20, STATE_TRANSLUCENT, 10), 0);
+    generation = next_generation(0, 4);
+    sb.expect_ray(0, 4, 0, 30, 1'b0, "ray with level errors");
+    ticket = queue_record(0, state_hit(0, 4, generation, 20, STATE_TRANSLUCENT, 10), 0);
     for (int level = 5; level <= 7; level++) begin
-      hit = state_hit(6, 4, generation, 20, STATE_TRANSLUCENT, 100);
+      hit = state_hit(0, 4, generation, 20, STATE_TRANSLUCENT, 100);
       hit.level = 3'(level);
       queue_after(ticket, level - 4, hit);
     end
-    queue_after(ticket, 4, state_hit(6, 4, generation, 20, STATE_TRANSLUCENT, 20));
+    queue_after(ticket, 4, state_hit(0, 4, generation, 20, STATE_TRANSLUCENT, 20));
     wait_cycles(10);
-    request_close(6, 4, generation, 5, cycle + 4);
+    request_close(0, 4, generation, 5, cycle + 4);
     for (int s = 32; s < 64; s += 13) begin
-      void'(queue_record(s % PORTS, make_hit(1, s, 1'b0, 9'(21), -1, -1, 5), 0));
-      void'(queue_record((s + 1) % PORTS, end_record(1, s, 1'b1), 0));
+      void'(queue_record(s % PORTS, make_hit(0, s, 1'b0, 9'(21), -1, -1, 5), 0));
+      void'(queue_record((s + 1) % PORTS, end_record(0, s, 1'b1), 0));
     end
 
     // a second end marker is stale
-    generation = next_generation(7, 8);
-    ticket = queue_record(3, state_hit(7, 8, generation, 20, STATE_TRANSLUCENT, 10), 0);
-    request_close(7, 8, generation, 4, 0);
+    generation = next_generation(0, 8);
+    ticket = queue_record(3, state_hit(0, 8, generation, 20, STATE_TRANSLUCENT, 10), 0);
+    request_close(0, 8, generation, 4, 0);
     wait_cycles(20);
-    void'(queue_record(6, end_record(7, 8, generation), 0));
+    void'(queue_record(6, end_record(0, 8, generation), 0));
     wait_idle(2000, "errors, dropped records");
+
+    // an end marker that opens and commits a ray, then a hit of that ray in
+    // the next cycle on the same port or on another, which is stale
+    for (int i = 0; i < 8; i++) begin
+      generation = next_generation(0, 14 + i % 4);
+      sb.expect_ray(0, 14 + i % 4, 0, 0, 1'b1, "opened by its end marker");
+      ticket = queue_record(i, end_record(0, 14 + i % 4, generation), 0);
+      if (i < 4)
+        void'(queue_record(i, state_hit(0, 14 + i % 4, generation, 20, STATE_TRANSLUCENT, 10), 0));
+      else
+        queue_after(ticket, (i + 3) % PORTS, state_hit(0, 14 + i % 4, generation, 20, STATE_TRANSLUCENT, 10));
+      wait_idle(1000, "errors, hit after an opening end marker");
+    end
+    check_counters("errors, hits after opening end markers");
+
+    // a threshold of 0 ends every ray at its first decided hit, and a ray
+    // without hits at its end marker, with outcome 2 unless the hit is opaque
+    set_threshold(16'd0);
+    wait_cycles(10);
+    for (int state = -1; state < 4; state++) begin
+      int slot = 24 + state;
+      int block = (state >= 2) ? find_block(1, 30) : 20;
+      generation = next_generation(0, slot);
+      sb.expect_ray(0, slot, state == STATE_OPAQUE ? 1 : 2, state == STATE_TRANSLUCENT ? 40 : 0, 1'b1,
+                    $sformatf("threshold 0, first hit of state %0d", state));
+      if (state >= 0)
+        void'(queue_record(state + 1, state_hit(0, slot, generation, block, state, 40), 0));
+      request_close(0, slot, generation, 6, 0);
+    end
+    wait_idle(1000, "errors, threshold 0");
+    set_threshold(16'hFFFF);
     check_counters("errors");
 
     // any write clears a counter
@@ -2090,6 +2227,142 @@ module omu_tb;
     sb.stray_count = 0;
     sb.result_count = 0;
     check_counters("errors, cleared counters");
+  endtask
+
+  // CALLS
+  // Tile 0 with long call and result stalls, then a core reset while its call
+  // queues are full behind a cancel record, then bursts of counted records.
+  task automatic test_calls();
+    int block_four = find_block(1, 140);
+    int block_binary = find_block(0, 150);
+    int blocks[$];
+    logic generation;
+    int ticket;
+    traffic_tiles = '{0};
+    traffic_weights = '{25, 15, 30, 30};
+    l1_latency_min = 2;
+    l1_latency_max = 20;
+    l1_reorder = 1'b1;
+
+    // call queues full for long stretches
+    set_threshold(16'd700);
+    set_block_pools(4, 120);
+    for (int lane = 0; lane < 2; lane++) begin
+      res_policy[lane] = policy(2, 70, 20, 120, 10, 60);
+      call_policy[lane] = policy(2, 70, 20, 120, 10, 60);
+    end
+    fill_req_policy = policy(1, 80, 0, 0, 0, 0);
+    random_traffic(1500, 16, 2);
+    wait_idle(8000, "calls, stalled lanes");
+    check_counters("calls, stalled lanes");
+
+    // many blocks for three buffer slots, with long fills
+    set_block_pools(12, 200);
+    traffic_weights = '{40, 10, 25, 25};
+    l1_latency_min = 5;
+    l1_latency_max = 60;
+    l1_gap_max = 3;
+    l1_repeat_percent = 10;
+    set_all_ready(1, 85, 0, 0, 0, 0);
+    fill_req_policy = policy(1, 70, 0, 0, 0, 0);
+    random_traffic(1500, 16, 2);
+    wait_idle(8000, "calls, misses");
+    check_counters("calls, misses");
+    l1_gap_max = 0;
+    l1_repeat_percent = 0;
+
+    // misses while the call lanes stall, so that hits wait in the back of
+    // the pipeline while slots are taken for new blocks
+    set_block_pools(6, 260);
+    traffic_weights = '{20, 5, 40, 35};
+    l1_latency_min = 2;
+    l1_latency_max = 12;
+    for (int lane = 0; lane < 2; lane++)
+      call_policy[lane] = policy(2, 60, 10, 60, 5, 30);
+    fill_req_policy = policy(0, 100, 0, 0, 0, 0);
+    random_traffic(1500, 16, 2);
+    wait_idle(8000, "calls, misses under call stalls");
+    check_counters("calls, misses under call stalls");
+
+    // the reset finds the call queues full and fills held, twice, so that the
+    // queue pointers stand at different places
+    for (int round = 0; round < 2; round++)
+      calls_reset(round, block_four, block_binary);
+
+    // the blocks buffered before the reset hold other data now, and the
+    // slots must all be free again
+    set_all_ready(1, 80, 0, 0, 0, 0);
+    traffic_blocks[0] = '{block_four, block_binary, 300, 301, 302, 303};
+    random_traffic(600, 16, 2);
+    wait_idle(4000, "calls, after the resets");
+    check_counters("calls, after the resets");
+
+    // bursts of error, stale and stray records on tile 0, two a cycle
+    set_all_ready(0, 100, 0, 0, 0, 0);
+    for (int i = 0; i < 40; i++) begin
+      void'(queue_record(i % 2, make_hit(0, 32 + i % 32, 1'(i / 2), 9'(block_four), -1, -1, 3), 0));
+      void'(queue_record(2 + i % 2, end_record(0, 33 + i % 30, 1'b0), 0));
+    end
+    generation = next_generation(0, 12);
+    ticket = queue_record(4, make_hit(0, 12, generation, 9'(block_four), 4, -1, 3), 0);
+    request_close(0, 12, generation, 5, 0);
+    wait_idle(2000, "calls, error burst");
+    for (int i = 0; i < 40; i++) begin
+      void'(queue_record(4 + i % 2, make_hit(0, 12, generation, 9'(block_four), 4, -1, 3), 0));
+      if (i % 4 == 0)
+        void'(queue_record(6, end_record(0, 12, generation), 0));
+    end
+    for (int i = 0; i < 24; i++)
+      queue_stray(0, i % 4, i % 3 == 0);
+    wait_idle(2000, "calls, stale and stray bursts");
+    check_counters("calls, bursts");
+  endtask
+
+  task automatic calls_reset(int round, int block_four, int block_binary);
+    int first_slot = 8 * round;
+    hit_t hit;
+    set_threshold(16'd2000);
+    set_all_ready(0, 100, 0, 0, 0, 0);
+    warm_block(0, 31, block_four);
+    warm_block(0, 30, block_binary);
+
+    // calls on both lanes with nobody taking them, then opaque hits behind
+    for (int lane = 0; lane < 2; lane++) begin
+      call_policy[lane] = policy(1, 0, 0, 0, 0, 0);
+      res_policy[lane] = policy(1, 0, 0, 0, 0, 0);
+    end
+    l1_hold[0] = 1'b1;
+    for (int r = 0; r < 4; r++) begin
+      int slot = first_slot + r;
+      logic generation = next_generation(0, slot);
+      for (int i = 0; i < 2 + (r + round) % 2; i++)
+        void'(queue_record((r + i) % PORTS, state_hit(0, slot, generation, block_four, STATE_UNKNOWN_OPAQUE, 5 + i), cycle + i));
+      void'(queue_record((r + 3) % PORTS, state_hit(0, slot, generation, block_four, STATE_OPAQUE, 1), cycle + 6));
+      if (r < 2)
+        request_close(0, slot, generation, (r + 5) % PORTS, cycle + 8);
+    end
+
+    // misses behind fills that the L1 holds
+    for (int r = 4; r < 7; r++) begin
+      int slot = first_slot + r;
+      logic generation = next_generation(0, slot);
+      void'(queue_record(r, make_hit(0, slot, generation, 9'(300 + r - 4), 4, -1, 7), cycle + 2));
+    end
+    wait_cycles(80 + 7 * round);
+
+    // the reset
+    core_reset_assert();
+    wait_cycles(1);
+    clear_port_traffic();
+    core_reset_clear();
+    l1_hold[0] = 1'b0;
+    prereset_fills.delete();
+    set_all_ready(0, 100, 0, 0, 0, 0);
+    wait_cycles(30);
+    core_reset_release();
+    wait_ready_rise(200);
+    wait_apb_sees_core();
+    check_counters($sformatf("calls, reset round %0d", round));
   endtask
 
   // FOUR-STATE RESET
@@ -2113,6 +2386,7 @@ module omu_tb;
       "apb_reset": test_apb_reset();
       "errors": test_errors();
       "hotspot": test_hotspot();
+      "calls": test_calls();
       "xreset": test_xreset();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
