@@ -4,7 +4,7 @@
 SIM_BUILD ?= build/tb
 BENCH_RTL ?= rtl/omu_pkg.sv $(filter-out rtl/omu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_FILES := tb/omu_ref.sv tb/omu_tb.sv
-BENCH_TESTS ?= workload random order kill sameray miss backpressure core_reset apb_reset errors hotspot
+BENCH_TESTS ?= workload random order kill sameray miss backpressure core_reset apb_reset errors hotspot calls
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 1.0
 BENCH_THREADS ?= $(or $(THREADS),8)
