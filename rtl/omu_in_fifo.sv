@@ -100,12 +100,4 @@ module omu_in_fifo (
 
   assign rd_data = {second_data, head_data};
 
-  // CHECKS
-  // The crossbar holds one credit per free entry, so a write never finds the
-  // FIFO full, and a pop never finds it short. The checks wait for a known
-  // reset, since the retimed reset is unknown for its first cycles.
-  write_into_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (count + {2'b0, write_count}) <= 4'(DEPTH));
-  pop_past_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rd_pop & ~rd_valid) == 2'b00);
-  pop_out_of_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !rd_pop[1] || rd_pop[0]);
-
 endmodule

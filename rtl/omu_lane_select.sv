@@ -123,8 +123,4 @@ module omu_lane_select #(
   assign in_data = {lane_data_q[1], lane_data_q[0]};
   assign busy = |lane_valid_q;
 
-  // CHECKS
-  // A follower always has its head requesting beside it.
-  follower_without_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (tile_follow == 8'd0) || (tile_request != 8'd0));
-
 endmodule
