@@ -1,3 +1,5 @@
+EQUIV_TEMPLATE := tools/eqcheck.job.in
+
 # EQUIVALENCE INPUTS
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder. FOLDER must therefore be a real path, and every input is written
@@ -35,4 +37,4 @@ equiv_hints = rm -rf $(2)/inputs/stages && cp -rL $(1) $(2)/inputs/stages
 # left to the sign-off checks.
 equiv_job = sed -e 's|@TOP@|$(1)|' -e 's|@LIBERTY@|$(call equiv_list,$(EQUIV_LIBERTY))|' \
 	-e 's|@CLOCKS@|$(call equiv_list,$(3))|' -e 's|@CONTROL_RULE@|$(if $(word 2,$(3)),off,on)|' \
-	-e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' tools/eqcheck.job.in > $(2)/job.yaml
+	-e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' $(EQUIV_TEMPLATE) > $(2)/job.yaml
