@@ -1,5 +1,7 @@
 include tools/tools.mk
 include models/model.mk
+include checks.mk
+include tools/sim.mk
 
 TILE_BUILD := build/omu_tile
 TOP_BUILD := build/omu
@@ -11,7 +13,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 TILE_VIEWS := $(TILE_BUILD)/views/omu_tile.lef $(foreach corner,ss tt ff,$(TILE_BUILD)/views/omu_tile_$(corner).lib)
 STREAM := python3 flow/lib/stream_gds.py
 
-.PHONY: synth floorplan place cts route views gds pictures ir-maps signoff check-floorplan scan-check clean FORCE
+.PHONY: synth floorplan place cts route eco views gds pictures ir-maps signoff check-floorplan check-clock-taps scan-check clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(TILE_BUILD)/synth/synth.v $(TOP_BUILD)/synth/synth.v
@@ -19,6 +21,7 @@ floorplan: $(TILE_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.odb
 place: $(TILE_BUILD)/place.odb $(TOP_BUILD)/place.odb
 cts: $(TILE_BUILD)/cts.odb $(TOP_BUILD)/cts.odb
 route: $(TILE_BUILD)/route.odb $(TOP_BUILD)/route.odb
+eco: $(TOP_BUILD)/eco.odb
 views: $(TILE_VIEWS) $(TOP_BUILD)/views/omu.lef
 gds: $(TILE_BUILD)/omu_tile.gds $(TOP_BUILD)/omu.gds
 
@@ -75,27 +78,34 @@ TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/synth.v $(TOP_SETUP) flow/omu/floorpl
 TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.odb $(TOP_SETUP) flow/omu/place.tcl
 TOP_CTS_INPUTS := $(TOP_BUILD)/place.odb $(TOP_SETUP) flow/omu/cts.tcl
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/cts.odb $(TOP_SETUP) flow/omu/route.tcl
+TOP_ECO_INPUTS := $(TOP_BUILD)/route.odb $(TOP_SETUP) flow/omu/eco.tcl
 
 $(eval $(call content_stamp,$(TOP_BUILD)/floorplan.sha256,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,$(TOP_BUILD)/place.sha256,$(TOP_PLACE_INPUTS)))
 $(eval $(call content_stamp,$(TOP_BUILD)/cts.sha256,$(TOP_CTS_INPUTS)))
 $(eval $(call content_stamp,$(TOP_BUILD)/route.sha256,$(TOP_ROUTE_INPUTS)))
+$(eval $(call content_stamp,$(TOP_BUILD)/eco.sha256,$(TOP_ECO_INPUTS)))
 
 $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.sha256
 	$(call layout,flow/omu/$*.tcl,$(TOP_BUILD),$(TOP_BUILD)/$*.log)
 
-$(TOP_BUILD)/route.def: $(TOP_BUILD)/route.odb
-$(TOP_BUILD)/omu.gds: $(TOP_BUILD)/route.def $(TILE_BUILD)/views/omu_tile.lef $(TILE_BUILD)/omu_tile.gds flow/lib/stream_gds.py
+# The top's last stage is the ECO on the routed database.
+$(TOP_BUILD)/eco.def: $(TOP_BUILD)/eco.odb
+$(TOP_BUILD)/omu.gds: $(TOP_BUILD)/eco.def $(TILE_BUILD)/views/omu_tile.lef $(TILE_BUILD)/omu_tile.gds flow/lib/stream_gds.py
 	$(STREAM) omu $< $@ $(TILE_BUILD)/views/omu_tile.lef $(TILE_BUILD)/omu_tile.gds > $(TOP_BUILD)/stream.log 2>&1
 
-$(TOP_BUILD)/views/omu.lef: $(TOP_BUILD)/route.odb flow/omu/views.tcl
+$(TOP_BUILD)/views/omu.lef: $(TOP_BUILD)/eco.odb flow/omu/views.tcl
 	$(call layout,flow/omu/views.tcl,$(TOP_BUILD),$(TOP_BUILD)/views.log)
 
 # CHECKS
 # The scan shift runs on the routed netlists, the top's with the tiles inside.
-scan-check: $(TILE_BUILD)/route.def $(TOP_BUILD)/route.def $(TILE_VIEWS)
-	scripts/scan_shift.sh omu_tile
-	scripts/scan_shift.sh omu
+scan-check: $(TILE_BUILD)/route.def $(TOP_BUILD)/eco.def $(TILE_VIEWS)
+	DEF=$(TILE_BUILD)/route.def scripts/scan_shift.sh omu_tile
+	DEF=$(TOP_BUILD)/eco.def TILE_DEF=$(TILE_BUILD)/route.def scripts/scan_shift.sh omu
+
+# The top's clock taps on the routed wires, at most 10 ps apart.
+check-clock-taps: $(TOP_BUILD)/eco.def $(TILE_VIEWS)
+	DEF=$< openroad -no_splash -exit scripts/check_clock_taps.tcl
 
 check-floorplan: $(TILE_BUILD)/place.def $(TOP_BUILD)/place.def
 	LEVEL=omu_tile DEF=$(TILE_BUILD)/place.def openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -108,7 +118,7 @@ $(TOP_BUILD)/place.def: $(TOP_BUILD)/place.odb
 pictures: doc/omu_tile.png doc/omu.png
 doc/omu_tile.png: $(TILE_BUILD)/route.def scripts/layout_picture.tcl
 	LEVEL=omu_tile DEF=$< WIDTH=240 OUT=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(TILE_BUILD)/picture.log 2>&1
-doc/omu.png: $(TOP_BUILD)/route.def $(TILE_VIEWS) scripts/layout_picture.tcl
+doc/omu.png: $(TOP_BUILD)/eco.def $(TILE_VIEWS) scripts/layout_picture.tcl
 	LEVEL=omu DEF=$< WIDTH=960 OUT=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
 # IR maps of each rail, from the last sign-off run of each level.
@@ -119,13 +129,17 @@ ir-maps:
 # SIGN-OFF
 # The tile first: the top's run needs the tile's run on the same GDS. Both
 # levels and the own checks run even where one fails, and the target fails
-# at the end.
+# at the end. The sign-off runs stay off the line that calls make, which
+# make -n would run.
 signoff: views gds
-	signoff run signoff/omu_tile.toml; tile=$$?; \
-	signoff run signoff/omu.toml; top=$$?; \
-	$(MAKE) scan-check check-floorplan && test $$tile -eq 0 && test $$top -eq 0
+	signoff run signoff/omu_tile.toml; echo $$? > build/signoff.status
+	signoff run signoff/omu.toml; echo $$? >> build/signoff.status
+	$(MAKE) -k scan-check check-clock-taps check-floorplan
+	! grep -qv '^0$$' build/signoff.status
 
 clean:
 	rm -rf $(TILE_BUILD) $(TOP_BUILD)
 
 FORCE:
+
+include ci.mk

@@ -1,18 +1,12 @@
 set level $::env(LEVEL)
-set def $::env(DEF)
+set settings_only [expr {[info exists ::env(SETTINGS_ONLY)] && $::env(SETTINGS_ONLY) eq "1"}]
 set chain_file [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "build/$level/scan_chains.txt"}]
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-if {$level eq "omu"} {
-    read_lef build/omu_tile/views/omu_tile.lef
-}
-read_def $def
 
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 set failures 0
 
 proc check {condition message} {
@@ -24,6 +18,45 @@ proc check {condition message} {
         incr failures
     }
 }
+
+# LAYER SETTINGS
+# The flow's layer settings stay at or below the level's top signal layer.
+proc routing_level {name} {
+    return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
+}
+set limits [open signoff/$level.limits.toml]
+set text [read $limits]
+close $limits
+regexp {top_layer *= *"(M[0-9]+)"} $text -> top_layer
+regexp {top_supply_layer *= *"(M[0-9]+)"} $text -> top_supply_layer
+set settings 0
+foreach script [glob flow/$level/*.tcl] {
+    set channel [open $script]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*set_routing_layers\s+-signal\s+M[0-9]+-(M[0-9]+)\s+-clock\s+M[0-9]+-(M[0-9]+)} $line -> signal clock]} {
+            incr settings
+            check {[routing_level $signal] <= [routing_level $top_layer] && [routing_level $clock] <= [routing_level $top_layer]} \
+                "[file tail $script] routes signals to $signal and clocks to $clock, limit $top_layer"
+        }
+    }
+    close $channel
+}
+check {$settings > 0} "$settings layer settings in flow/$level"
+
+# SETTINGS_ONLY=1 reads no DEF and stops here, for a level that is not placed
+# in the run that calls this script.
+if {$settings_only} {
+    puts "$level: $failures failed, flow settings only"
+    exit [expr {$failures ? 1 : 0}]
+}
+
+if {$level eq "omu"} {
+    read_lef build/omu_tile/views/omu_tile.lef
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 proc microns {value} {
     global units
@@ -76,26 +109,8 @@ check {$used >= [lindex $utilization 0] && $used <= [lindex $utilization 1]} \
     [format "utilization %.3f of the free core, target %s" $used $utilization]
 
 # ROUTING LAYERS
-# The flow's layer settings, the pins and any wires stay at or below the
-# level's top signal layer, and supply wires at or below its top supply layer.
-proc routing_level {name} {
-    return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
-}
-set limits [open signoff/$level.limits.toml]
-set text [read $limits]
-close $limits
-regexp {top_layer *= *"(M[0-9]+)"} $text -> top_layer
-regexp {top_supply_layer *= *"(M[0-9]+)"} $text -> top_supply_layer
-foreach script [glob flow/$level/*.tcl] {
-    set channel [open $script]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^\s*set_routing_layers\s+-signal\s+M[0-9]+-(M[0-9]+)\s+-clock\s+M[0-9]+-(M[0-9]+)} $line -> signal clock]} {
-            check {[routing_level $signal] <= [routing_level $top_layer] && [routing_level $clock] <= [routing_level $top_layer]} \
-                "[file tail $script] routes signals to $signal and clocks to $clock, limit $top_layer"
-        }
-    }
-    close $channel
-}
+# The pins and any wires stay at or below the level's top signal layer, and
+# supply wires at or below its top supply layer.
 set high_pins 0
 set high_wires 0
 set high_supply 0
@@ -253,8 +268,10 @@ proc net_of {inst pin} {
     return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
 }
 
-# The net before any buffers that placement put on it.
+# The net before any buffers or inverter pairs that repair put on it. A link
+# through an odd number of inverters is broken.
 proc unbuffered {net} {
+    set inversions 0
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set driver NULL
         foreach iterm [$net getITerms] {
@@ -262,12 +279,18 @@ proc unbuffered {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return $net
+        if {$driver eq "NULL"} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match INV* $master]} {
+            incr inversions
+        } elseif {![string match BUF* $master]} {
+            break
         }
         set net [net_of $driver A]
     }
-    return $net
+    return [expr {$inversions % 2 ? "NULL" : $net}]
 }
 proc clock_source {inst} {
     set net [net_of $inst CLK]

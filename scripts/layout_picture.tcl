@@ -7,7 +7,4 @@ if {$::env(LEVEL) eq "omu"} {
 }
 read_def $::env(DEF)
 
-# Fill and decap hide the logic, so they are left out of the picture.
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
 save_image -width $::env(WIDTH) $::env(OUT)

@@ -69,8 +69,15 @@ else
 fi
 
 # SIMULATION
+# At the top the tile is compiled once as a block of its own, since eight
+# inlined copies take Verilator far longer.
 rm -rf $work/obj
-verilator --binary --timing -j 8 -O1 --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+config=""
+if [ "$level" = omu ]; then
+    printf '`verilator_config\nhier_block -module "omu_tile"\n' > $work/hierarchy.vlt
+    config="--hierarchical $work/hierarchy.vlt"
+fi
+verilator --binary --timing -j 8 -O1 --x-initial unique -Wno-fatal -Wno-lint -Wno-style $config \
     -DCHAINS=$chains $define --top-module scan_shift_tb --Mdir $work/obj \
     scripts/scan_shift_tb.sv build/scan_cells.v $netlists > $work/verilator.log 2>&1
 $work/obj/Vscan_shift_tb +lengths=$work/lengths.hex +verilator+rand+reset+2 | tee $work/shift.log

@@ -3,7 +3,7 @@ design = "designs/omu.json"
 
 [files]
 synth = "build/omu/synth/synth.v"
-def = "build/omu/route.def"
+def = "build/omu/eco.def"
 gds = "build/omu/omu.gds"
 
 # TILES
@@ -45,6 +45,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are chained after global placement"
 
+# UNREAD PORTS
+# The registers are word-aligned and the slave takes no protection attribute,
+# so the two low address bits and pprot are not read.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]"]
+reason = "word-aligned registers and no protection checks"
+
+# The slave takes an access on psel in either phase, so that one begun while
+# it leaves presetn is not missed, and pready rises only after the handshake,
+# several cycles into the access phase.
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "an access is taken on psel alone and answered in its access phase"
+
 # CROSSINGS
 
 [[crossing]]
@@ -64,6 +80,28 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "the tester holds both resets inactive while the chains shift"
+
+
+# APB HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_q", "u_config.acknowledge_q"]
+reason = "four-phase handshake: the request and the acknowledge each enter a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_config.in_reset_q"]
+reason = "core-in-reset flag, a level that enters the APB side's two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.addr_q", "u_apb.write_q", "u_apb.strb_q", "u_apb.wdata_q"]
+reason = "request payload, held stable while the request is high and used only after the request's synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.rdata_q", "u_config.error_q"]
+reason = "answer, held stable while the acknowledge is high and taken only after the acknowledge's synchroniser"
 
 # POWER
 # The workload run is the power virus. Each bump is a 20 um pad on the 50 um

@@ -101,6 +101,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are chained after global placement"
 
+# UNREAD PORTS
+# Bits 94 to 92 of each lane's record are the ray's tile number. The crossbar
+# has already sent the record to the tile that it names, so the tile never
+# reads them.
+[[allow]]
+what = "unread_input"
+names = ["in_data[92]", "in_data[93]", "in_data[94]", "in_data[188]", "in_data[189]", "in_data[190]"]
+reason = "the tile field of each record, used only by the crossbar"
+
 # POWER
 # The tile is tested where it stands, so its power is that of u_tile0 in the
 # top's workload run, the power virus.

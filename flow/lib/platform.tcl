@@ -1,8 +1,9 @@
 # PLATFORM VIEWS
-# Slow corner (SS) only until the tree is built: LVT first, then SLVT for
-# critical logic. A saved database brings its own LEF. Views of a block are
-# written one corner a session, so a session may read TT or FF instead.
-proc read_platform {{lef 1} {corner SS}} {
+# Slow corner (SS) alone until the tree is built, then SS and FF, so that hold
+# is repaired where it is tightest: LVT first, then SLVT for critical logic. A
+# saved database brings its own LEF. Views of a block are written one corner a
+# session, so a session may read TT or FF alone.
+proc read_platform {{lef 1} {corners SS}} {
     set platform $::env(FLOW_HOME)/platforms/asap7
     if {$lef} {
         read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -11,11 +12,20 @@ proc read_platform {{lef 1} {corner SS}} {
     }
 
     set library $platform/lib/NLDM
-    foreach group {SEQ_LVT_@_nldm_220123.lib AO_LVT_@_nldm_211120.lib.gz INVBUF_LVT_@_nldm_220122.lib.gz
-                   OA_LVT_@_nldm_211120.lib.gz SIMPLE_LVT_@_nldm_211120.lib.gz
-                   AO_SLVT_@_nldm_211120.lib.gz INVBUF_SLVT_@_nldm_220122.lib.gz
-                   OA_SLVT_@_nldm_211120.lib.gz SIMPLE_SLVT_@_nldm_211120.lib.gz} {
-        read_liberty $library/asap7sc7p5t_[string map [list @ $corner] $group]
+    set option {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set option [list -corner $corner]
+        }
+        foreach group {SEQ_LVT_@_nldm_220123.lib AO_LVT_@_nldm_211120.lib.gz INVBUF_LVT_@_nldm_220122.lib.gz
+                       OA_LVT_@_nldm_211120.lib.gz SIMPLE_LVT_@_nldm_211120.lib.gz
+                       AO_SLVT_@_nldm_211120.lib.gz INVBUF_SLVT_@_nldm_220122.lib.gz
+                       OA_SLVT_@_nldm_211120.lib.gz SIMPLE_SLVT_@_nldm_211120.lib.gz} {
+            read_liberty {*}$option $library/asap7sc7p5t_[string map [list @ $corner] $group]
+        }
     }
 }
 

@@ -87,8 +87,9 @@ proc order_scan_chains {flops count} {
 
 # STITCHING
 # Joins one chain: scan_in to the first SI, each QN to the next SI, and the
-# last QN through an AND with test_mode to scan_out, which so stays low in
-# functional operation as the RTL's tie did. The old tie and its buffer go.
+# last QN through an AND with test_mode and a port buffer to scan_out, which so
+# stays low in functional operation as the RTL's tie did. The old tie and its
+# buffer go.
 proc stitch_scan_chain {in_port out_port flops} {
     set block [ord::get_db_block]
     set previous [scan_port_net $in_port]
@@ -113,14 +114,28 @@ proc stitch_scan_chain {in_port out_port flops} {
     [$gate findITerm B] connect [scan_port_net test_mode]
     set output [odb::dbNet_create $block ${name}_gated]
     [$gate findITerm Y] connect $output
-    $bterm connect $output
     set bterm_box [$bterm getBBox]
     $gate setLocation [$bterm_box xMin] [$bterm_box yMin]
     $gate setPlacementStatus PLACED
+    add_port_buffer $bterm $output
 }
 
-# Joins a hardened block's scan output pin to a port of the level above,
-# in place of the RTL's tie on that port.
+# Drives an output port from net through a buffer placed at the port.
+proc add_port_buffer {bterm net} {
+    set block [ord::get_db_block]
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block ${name}_port]
+    [$buffer findITerm Y] connect $port_net
+    $bterm connect $port_net
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+
+# Joins a hardened block's scan output pin through a port buffer to a port of
+# the level above, in place of the RTL's tie on that port.
 proc join_block_scan_output {inst_name pin out_port} {
     set block [ord::get_db_block]
     set iterm [[$block findInst $inst_name] findITerm $pin]
@@ -138,7 +153,7 @@ proc join_block_scan_output {inst_name pin out_port} {
         $bterm disconnect
         remove_dead_drivers $old
     }
-    $bterm connect $net
+    add_port_buffer $bterm $net
 }
 
 # Removes buffers and tie cells that drive nothing any more, and their nets.

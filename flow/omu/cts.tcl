@@ -1,7 +1,7 @@
 source flow/omu/setup.tcl
 
-read_platform 0
-read_tile_views 0
+read_platform 0 {SS FF}
+read_tile_views 0 {SS FF}
 read_db $build/place.odb
 set_platform_rules
 read_mode_constraints $func_sdc

@@ -1,7 +1,7 @@
 source flow/omu/setup.tcl
 
-read_platform 0
-read_tile_views 0
+read_platform 0 {SS FF}
+read_tile_views 0 {SS FF}
 read_db $build/cts.odb
 set_platform_rules
 set ::clock_tree_built 1

@@ -6,10 +6,13 @@ set func_sdc constraints/omu.func.sdc
 set tile_views build/omu_tile/views
 set tiles [lmap index {0 1 2 3 4 5 6 7} {string cat u_tile $index}]
 
-proc read_tile_views {lef} {
+proc read_tile_views {lef {corners SS}} {
     global tile_views
     if {$lef} {
         read_lef $tile_views/omu_tile.lef
     }
-    read_liberty $tile_views/omu_tile_ss.lib
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        read_liberty {*}$option $tile_views/omu_tile_[string tolower $corner].lib
+    }
 }

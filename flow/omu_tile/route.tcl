@@ -1,6 +1,6 @@
 source flow/omu_tile/setup.tcl
 
-read_platform 0
+read_platform 0 {SS FF}
 read_db $build/cts.odb
 set_platform_rules
 set ::clock_tree_built 1

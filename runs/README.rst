@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one layout that went through sign-off, or through the flow's own
+timing where no sign-off was run. Slack and hold are sign-off's worst over all
+modes and corners unless marked as the flow's estimate. Overflow is the global
+router's after its last pass, DRC the rules broken beyond those that stock
+blocks break, and area the placed cell area with the utilisation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - tile 1
+     - ``omu_tile``
+     - sign-off, FAIL
+     - +76.4
+     - 0
+     - -31.8 (shift SS), -4.0 (func FF)
+     - 0
+     - 0
+     - 4,375 um2, 63.4%
+     - ``omu_tile-1.rst``
+   * - tile 2
+     - ``omu_tile``
+     - sign-off, layout clean
+     - +64.4
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 4,658 um2, 67.5%
+     - ``omu_tile-2.rst``
+   * - tile 3
+     - ``omu_tile``
+     - sign-off, only pending rows and record fail
+     - +64.4
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 4,658 um2, 67.5%
+     - ``omu_tile-3.rst``
+   * - top 1
+     - ``omu``
+     - sign-off of the ECO database
+     - +12.3
+     - 0
+     - +5.5 (FF)
+     - 0
+     - see record
+     - see record
+     - ``omu-1.rst``

@@ -1,0 +1,18 @@
+name,figure,value
+omu_tile,bench_cycles,1893
+omu_tile,bench_fill_bus_busy_pct,97
+omu_tile,bench_hits_per_cycle,8
+omu_tile,bench_workload_end_ns,1429.5
+omu_tile,bench_workload_start_ns,429.5
+omu_tile,cell_area_um2,4658.3
+omu_tile,core_area_um2,6957.63
+omu_tile,die_area_um2,7344.53
+omu_tile,excepted_endpoints,0
+omu_tile,exceptions,4
+omu_tile,hold_slack_ns,0.00952
+omu_tile,period_ns,1
+omu_tile,power_mw,4.73561
+omu_tile,setup_slack_ns,0.06438
+omu_tile,synth_cells,21418
+omu_tile,timed_endpoints,26140
+omu_tile,wire_length_um,171632

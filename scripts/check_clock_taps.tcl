@@ -1,0 +1,39 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef build/omu_tile/views/omu_tile.lef
+foreach group {SEQ_LVT_SS_nldm_220123.lib AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz
+               OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz
+               AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz
+               OA_SLVT_SS_nldm_211120.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
+}
+read_liberty build/omu_tile/views/omu_tile_ss.lib
+read_def $::env(DEF)
+set ::clock_tree_built 1
+read_sdc constraints/omu.func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file mkdir build/omu/taps
+write_spef build/omu/taps/route.spef
+read_spef build/omu/taps/route.spef
+
+# TAP SPREAD
+# Arrival of the clock at the output of each column tap and the north tap, at
+# SS on the routed wires. The plan allows 10 ps between the earliest and the
+# latest.
+set arrivals {}
+foreach tap [lsort [lmap cell [get_cells clk_tap_*] {get_full_name $cell}]] {
+    set arrival [get_property [get_pins $tap/Y] arrival_max_rise]
+    puts [format "%-14s %6.1f ps" $tap $arrival]
+    lappend arrivals $arrival
+}
+set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+if {[llength $arrivals] != 9 || $spread > 10.0} {
+    puts [format "FAIL %d taps, spread %.1f ps" [llength $arrivals] $spread]
+    exit 1
+}
+puts [format "PASS 9 taps, spread %.1f ps" $spread]
