@@ -225,7 +225,7 @@ Floorplan
 ---------
 
 The figures below are from the first synthesis and placement
-(``runs/README.rst``, run 1).
+(``runs/synthesis-1.rst``).
 
 Tile
 ~~~~
@@ -327,6 +327,24 @@ at the virus power, which is what the sign-off run measures. It is shared out
 as 2.1% for the top (bumps to the tile pins and band cells) and 0.3% for the
 tile (its pins to its rails), because the bump pitch leaves the top little room
 and a tile's own grid can be made as dense as it needs.
+
+Sizes
+-----
+
+``RAYS_PER_TILE`` is 32. The tile synthesizes to 21,418 cells and the top to
+32,735, 204,079 in all, against the 201,000 of the requirements; a larger ray
+table would bring the tile nearer its estimate of 23,000 but the total further
+from 201,000 (``runs/synthesis-1.rst``). The top is well over its estimate of
+17,000 because the lane selectors' multiplexers were not counted in it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7f5fa46, "Take the input FIFO and lane selector
+assertions out of the RTL", with 100% of the tile's lines and branches and
+98.6% of the top's lines and 97.5% of its branches covered by the bench.
+Coverage runs in CI from then on, and any later RTL change needs a reason from
+a report, a review or a failing test.
 
 Verification
 ------------

@@ -20,6 +20,26 @@ blocks break, and area the placed cell area with the utilisation.
      - DRC
      - area
      - record
+   * - synthesis 1
+     - ``omu_tile``
+     - placement
+     - +104.2 (flow's estimate)
+     - 0
+     - +10.6 (flow's estimate)
+     - not routed
+     - not run
+     - 21,469 cells, 61%
+     - ``synthesis-1.rst``
+   * - synthesis 1
+     - ``omu``
+     - placement
+     - +72.6 (flow's estimate)
+     - 0
+     - +11.3 (flow's estimate)
+     - not routed
+     - not run
+     - 29,872 cells, 49% with tiles
+     - ``synthesis-1.rst``
    * - tile 1
      - ``omu_tile``
      - sign-off, FAIL
