@@ -82,7 +82,8 @@ First review
      - serious
      - Balanced clock tree with branches of equal length and at most 10 ps
        between taps.
-     - skew script and the sign-off ``clocks`` check (not run yet)
+     - ``make check-clock-taps`` (12.2 ps on the first top layout, open) and
+       the sign-off ``clocks`` check (tile passes; top not reached)
    * - R9
      - Read, same-ray select, add, saturation, compare and write-back of the
        ray table take about 1,060 ps at SS with margins.
@@ -123,14 +124,15 @@ First review
      - minor
      - 2.1% for the top and 0.3% for the tile, of the 2.4% that the virus run
        measures.
-     - sign-off ``ir`` check at both levels (not run yet)
+     - sign-off ``ir`` check at both levels (tile 0.081%; top 0.94% without
+       the tiles' power)
    * - R15
      - The port slices and merge chain need about 6,000 top flops, and the
        south band carries about 910 east-west wires, both above the plan.
      - minor
      - Estimates raised; six top chains; south band 37 um; die about
        724 x 181 um.
-     - first synthesis and first global route (``runs/``)
+     - first synthesis and first placement (``runs/synthesis-1.rst``)
 
 Second reading
 --------------
@@ -181,7 +183,8 @@ Second reading
      - A hot-spot run with four adjacent tiles at two hits a cycle and fills
        back to back, then the other four. Both levels are signed off on the
        worse of the two windows.
-     - ``hotspot``; IR on its window (not run yet)
+     - ``hotspot`` (two a cycle on every pinned tile); IR on its window not
+       run yet
    * - S5
      - A 96-bit record leaves 9 bits for the block identifier, which can form
        no 40-bit fill address, and two blocks that share 9 bits share a tag.
