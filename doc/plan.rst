@@ -340,7 +340,7 @@ from 201,000 (``runs/synthesis-1.rst``). The top is well over its estimate of
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7f5fa46, "Take the input FIFO and lane selector
+The RTL is frozen at commit 4eaeeb8, "Take the input FIFO and lane selector
 assertions out of the RTL", with 100% of the tile's lines and branches and
 98.6% of the top's lines and 97.5% of its branches covered by the bench.
 Coverage runs in CI from then on, and any later RTL change needs a reason from
