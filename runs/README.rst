@@ -70,6 +70,16 @@ blocks break, and area the placed cell area with the utilisation.
      - 0
      - 4,658 um2, 67.5%
      - ``omu_tile-3.rst``
+   * - tile 4
+     - ``omu_tile``
+     - sign-off, PASS
+     - +64.4
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 4,658 um2, 67.5%
+     - ``omu_tile-4.rst``
    * - top 1
      - ``omu``
      - sign-off of the ECO database

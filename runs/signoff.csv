@@ -1,7 +1,16 @@
 name,figure,value
 omu_tile,bench_cycles,1893
 omu_tile,bench_fill_bus_busy_pct,97
+omu_tile,bench_fill_bus_busy_pct_hotspot_east,97.2
+omu_tile,bench_fill_bus_busy_pct_hotspot_west,96.8
 omu_tile,bench_hits_per_cycle,8
+omu_tile,bench_hits_per_cycle_hotspot_east,4.168
+omu_tile,bench_hits_per_cycle_hotspot_west,5.395
+omu_tile,bench_hits_per_cycle_random,1.613
+omu_tile,bench_hotspot_east_end_ns,1469.5
+omu_tile,bench_hotspot_east_start_ns,1069.5
+omu_tile,bench_hotspot_west_end_ns,749.5
+omu_tile,bench_hotspot_west_start_ns,349.5
 omu_tile,bench_workload_end_ns,1429.5
 omu_tile,bench_workload_start_ns,429.5
 omu_tile,cell_area_um2,4658.3
@@ -11,7 +20,7 @@ omu_tile,excepted_endpoints,0
 omu_tile,exceptions,4
 omu_tile,hold_slack_ns,0.00952
 omu_tile,period_ns,1
-omu_tile,power_mw,4.73561
+omu_tile,power_mw,4.73472
 omu_tile,setup_slack_ns,0.06438
 omu_tile,synth_cells,21418
 omu_tile,timed_endpoints,26140
