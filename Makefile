@@ -134,7 +134,7 @@ ir-maps:
 signoff: views gds
 	signoff run signoff/omu_tile.toml; echo $$? > build/signoff.status
 	signoff run signoff/omu.toml; echo $$? >> build/signoff.status
-	$(MAKE) -k scan-check check-clock-taps check-floorplan
+	$(MAKE) -k scan-check check-clock-taps check-floorplan layout-checks bench-4state
 	! grep -qv '^0$$' build/signoff.status
 
 clean:
