@@ -183,8 +183,8 @@ Second reading
      - A hot-spot run with four adjacent tiles at two hits a cycle and fills
        back to back, then the other four. Both levels are signed off on the
        worse of the two windows.
-     - ``hotspot`` (two a cycle on every pinned tile); IR on its window not
-       run yet
+     - ``hotspot`` (two a cycle on every pinned tile); tile IR on its window
+       0.085%; the top's not run yet
    * - S5
      - A 96-bit record leaves 9 bits for the block identifier, which can form
        no 40-bit fill address, and two blocks that share 9 bits share a tag.

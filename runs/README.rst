@@ -80,6 +80,16 @@ blocks break, and area the placed cell area with the utilisation.
      - 0
      - 4,658 um2, 67.5%
      - ``omu_tile-4.rst``
+   * - tile hot spot
+     - ``omu_tile``
+     - power and IR only, hot-spot window
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 8.15 mW, IR 0.085%
+     - ``omu_tile-hotspot.rst``
    * - top 1
      - ``omu``
      - sign-off of the ECO database
