@@ -13,7 +13,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 TILE_VIEWS := $(TILE_BUILD)/views/omu_tile.lef $(foreach corner,ss tt ff,$(TILE_BUILD)/views/omu_tile_$(corner).lib)
 STREAM := python3 flow/lib/stream_gds.py
 
-.PHONY: synth floorplan place cts route eco views gds pictures ir-maps signoff check-floorplan check-clock-taps scan-check clean FORCE
+.PHONY: synth floorplan place cts route eco trim views gds pictures ir-maps signoff hotspot-power check-floorplan check-clock-taps scan-check clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(TILE_BUILD)/synth/synth.v $(TOP_BUILD)/synth/synth.v
@@ -22,6 +22,7 @@ place: $(TILE_BUILD)/place.odb $(TOP_BUILD)/place.odb
 cts: $(TILE_BUILD)/cts.odb $(TOP_BUILD)/cts.odb
 route: $(TILE_BUILD)/route.odb $(TOP_BUILD)/route.odb
 eco: $(TOP_BUILD)/eco.odb
+trim: $(TOP_BUILD)/final.def
 views: $(TILE_VIEWS) $(TOP_BUILD)/views/omu.lef
 gds: $(TILE_BUILD)/omu_tile.gds $(TOP_BUILD)/omu.gds
 
@@ -89,9 +90,17 @@ $(eval $(call content_stamp,$(TOP_BUILD)/eco.sha256,$(TOP_ECO_INPUTS)))
 $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.sha256
 	$(call layout,flow/omu/$*.tcl,$(TOP_BUILD),$(TOP_BUILD)/$*.log)
 
-# The top's last stage is the ECO on the routed database.
+# The ECO on the routed database, then the tap trim, which swaps trunk
+# buffers between flavours of one layout on the sign-off extraction and writes
+# the top's final DEF. OpenROAD runs the trim: see flow/omu/trim.tcl.
 $(TOP_BUILD)/eco.def: $(TOP_BUILD)/eco.odb
-$(TOP_BUILD)/omu.gds: $(TOP_BUILD)/eco.def $(TILE_BUILD)/views/omu_tile.lef $(TILE_BUILD)/omu_tile.gds flow/lib/stream_gds.py
+TOP_TRIM_INPUTS := $(TOP_BUILD)/eco.def $(TOP_SETUP) flow/omu/trim.tcl flow/omu/trim_write.tcl
+$(eval $(call content_stamp,$(TOP_BUILD)/trim.sha256,$(TOP_TRIM_INPUTS)))
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/trim.sha256
+	BUILD=$(TOP_BUILD) openroad -no_splash -exit flow/omu/trim.tcl > $(TOP_BUILD)/trim.log 2>&1
+	BUILD=$(TOP_BUILD) openroad -no_splash -exit flow/omu/trim_write.tcl > $(TOP_BUILD)/trim_write.log 2>&1
+
+$(TOP_BUILD)/omu.gds: $(TOP_BUILD)/final.def $(TILE_BUILD)/views/omu_tile.lef $(TILE_BUILD)/omu_tile.gds flow/lib/stream_gds.py
 	$(STREAM) omu $< $@ $(TILE_BUILD)/views/omu_tile.lef $(TILE_BUILD)/omu_tile.gds > $(TOP_BUILD)/stream.log 2>&1
 
 $(TOP_BUILD)/views/omu.lef: $(TOP_BUILD)/eco.odb flow/omu/views.tcl
@@ -99,12 +108,12 @@ $(TOP_BUILD)/views/omu.lef: $(TOP_BUILD)/eco.odb flow/omu/views.tcl
 
 # CHECKS
 # The scan shift runs on the routed netlists, the top's with the tiles inside.
-scan-check: $(TILE_BUILD)/route.def $(TOP_BUILD)/eco.def $(TILE_VIEWS)
+scan-check: $(TILE_BUILD)/route.def $(TOP_BUILD)/final.def $(TILE_VIEWS)
 	DEF=$(TILE_BUILD)/route.def scripts/scan_shift.sh omu_tile
-	DEF=$(TOP_BUILD)/eco.def TILE_DEF=$(TILE_BUILD)/route.def scripts/scan_shift.sh omu
+	DEF=$(TOP_BUILD)/final.def TILE_DEF=$(TILE_BUILD)/route.def scripts/scan_shift.sh omu
 
 # The top's clock taps on the routed wires, at most 10 ps apart.
-check-clock-taps: $(TOP_BUILD)/eco.def $(TILE_VIEWS)
+check-clock-taps: $(TOP_BUILD)/final.def $(TILE_VIEWS)
 	DEF=$< openroad -no_splash -exit scripts/check_clock_taps.tcl
 
 check-floorplan: $(TILE_BUILD)/place.def $(TOP_BUILD)/place.def
@@ -118,7 +127,7 @@ $(TOP_BUILD)/place.def: $(TOP_BUILD)/place.odb
 pictures: doc/omu_tile.png doc/omu.png
 doc/omu_tile.png: $(TILE_BUILD)/route.def scripts/layout_picture.tcl
 	LEVEL=omu_tile DEF=$< WIDTH=240 OUT=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(TILE_BUILD)/picture.log 2>&1
-doc/omu.png: $(TOP_BUILD)/eco.def $(TILE_VIEWS) scripts/layout_picture.tcl
+doc/omu.png: $(TOP_BUILD)/final.def $(TILE_VIEWS) scripts/layout_picture.tcl
 	LEVEL=omu DEF=$< WIDTH=960 OUT=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
 # IR maps of each rail, from the last sign-off run of each level.
@@ -136,6 +145,16 @@ signoff: views gds
 	signoff run signoff/omu.toml; echo $$? >> build/signoff.status
 	$(MAKE) -k scan-check check-clock-taps check-floorplan layout-checks bench-4state
 	! grep -qv '^0$$' build/signoff.status
+
+# HOT SPOT
+# The top's power and IR on the bench's hot-spot west window, in which four
+# adjacent tiles take two records a cycle with fills back to back. Every tile
+# copy adds the power that the tile drew in that window (runs/omu_tile-hotspot.rst),
+# a bound for the four tiles outside it. A partial run, in a folder of its own.
+HOTSPOT_TILE_MW := 8.15
+hotspot-power: gds
+	python3 scripts/hotspot_config.py signoff/omu.toml west omu_tile=$(HOTSPOT_TILE_MW) > build/omu_hotspot.toml
+	signoff run --only power,ir --out build/signoff/omu-hotspot build/omu_hotspot.toml
 
 clean:
 	rm -rf $(TILE_BUILD) $(TOP_BUILD)

@@ -1,13 +1,15 @@
 # LAYOUT CHECKS
 # Flat timing across the hierarchy, the SLVT share and the clock tree, none of
 # which the sign-off run judges. A level is read from its last sign-off run
-# where that run is newer than its DEF, else from the DEF of CHECK_STAGE.
+# where that run is newer than its DEF, else from the DEF of its last stage.
 CHECKS_BUILD := build/checks
-CHECK_STAGE ?= route
+# The last stage of each level: the tile's routing, the top's tap trim.
+CHECK_STAGE_omu_tile ?= route
+CHECK_STAGE_omu ?= final
 
-signed_off = $(shell test build/signoff/$(1)/layout/final.v -nt build/$(1)/$(CHECK_STAGE).def && echo yes)
-level_netlist = $(if $(call signed_off,$(1)),build/signoff/$(1)/layout/final.v,$(CHECKS_BUILD)/$(1)/$(CHECK_STAGE).v)
-level_spef = $(if $(call signed_off,$(1)),build/signoff/$(1)/parasitics/$(2).spef,$(CHECKS_BUILD)/$(1)/$(CHECK_STAGE).spef)
+signed_off = $(shell test build/signoff/$(1)/layout/final.v -nt build/$(1)/$(CHECK_STAGE_$(1)).def && echo yes)
+level_netlist = $(if $(call signed_off,$(1)),build/signoff/$(1)/layout/final.v,$(CHECKS_BUILD)/$(1)/$(CHECK_STAGE_$(1)).v)
+level_spef = $(if $(call signed_off,$(1)),build/signoff/$(1)/parasitics/$(2).spef,$(CHECKS_BUILD)/$(1)/$(CHECK_STAGE_$(1)).spef)
 
 FLAT_INPUTS := $(call level_netlist,omu_tile) $(call level_netlist,omu) \
     $(foreach corner,SS FF,$(call level_spef,omu_tile,$(corner)) $(call level_spef,omu,$(corner)))

@@ -3,7 +3,7 @@ design = "designs/omu.json"
 
 [files]
 synth = "build/omu/synth/synth.v"
-def = "build/omu/eco.def"
+def = "build/omu/final.def"
 gds = "build/omu/omu.gds"
 
 # TILES
