@@ -91,17 +91,21 @@ set_dont_touch $trunk
 
 # HOLD ON EXTRACTED WIRES
 # Later north taps move some hold ends past their margin. Hold buffers are
-# placed and routed the same way.
+# placed and routed the same way. The routing stage repaired hold with 10 ps
+# to spare; here a margin of 2 ps mends the ends that the tap balance pushed
+# below zero (16 at -1.7 ps at worst on the frozen RTL). A margin of 5 ps took
+# 928 buffers, whose detailed route had not closed after 35 minutes, with 5 to
+# 15 violations left at each restart.
 follow_edits
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 2
 follow_edits -detailed -extract_args [list -ext_model_file $rules]
 report_taps repaired
 
-# SLEW ON EXTRACTED WIRES
-# A few long nets of the routed top pass the 320 ps slew limit at SS.
-follow_edits
-repair_design
-follow_edits -detailed -extract_args [list -ext_model_file $rules]
+# SLEW
+# No slew repair runs here. repair_design on the extracted wires of the routed
+# top found 68 slew violations but inserted 4,649 buffers and resized 2,250
+# cells, and the detailed route then stopped with 4,507 violations and setup
+# at -10.2 ps. Slew is judged by sign-off.
 
 # FILL
 set fillers {}
