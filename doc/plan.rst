@@ -288,6 +288,12 @@ taps are held within 10 ps of each other. Each column tap drives the tile's
 tile's insertion delay as its Liberty gives it. ``pclk`` has a small tree in the
 west end.
 
+The taps are balanced in three steps. The tree stage sizes the north branch on
+placement estimates; the ECO on the routed database resizes the trunk cells on
+the router's extraction and routes them again; and a last trim stage swaps
+trunk buffers between their LVT and SLVT flavours, which share one layout, on
+the extraction that sign-off uses, so the 10 ps is judged where it is checked.
+
 Clock gates are the ASAP7 integrated clock gate behind ``omu_clock_gate``, with
 the test enable on ``scan_en``. Gated groups are each pipeline stage of each
 lane, each half of each buffer slot, each ray table entry, each input FIFO
