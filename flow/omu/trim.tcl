@@ -31,6 +31,17 @@ proc spread {} {
     set values [arrivals]
     return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
+proc spread_of {values} {
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+proc popcount {value} {
+    set bits 0
+    while {$value} {
+        incr bits [expr {$value & 1}]
+        set value [expr {$value >> 1}]
+    }
+    return $bits
+}
 proc report_taps {label} {
     set line [format "trim: %s taps %s, spread %.1f ps" $label \
         [join [lmap value [arrivals] {format %.1f $value}] " "] [spread]]
@@ -59,26 +70,54 @@ foreach name {clk_trunk_1_w clk_trunk_1_e clk_trunk_2_0 clk_trunk_2_1 clk_trunk_
     lappend trunk $inst
 }
 
-# Each round tries the other flavour on every trunk cell and keeps a swap that
-# narrows the spread by more than 0.1 ps; rounds end when none does.
+# Each flavour step moves the taps behind a cell by 5 to 11 ps, too coarse
+# for swaps tried one at a time. The effect of each swap on all nine taps is
+# measured alone, every one of the 2^17 sets of swaps is scored by the sum of
+# those effects, and the set with the least spread, then the fewest swaps,
+# is applied and measured again.
 set lines [list [report_taps before]]
-for {set round 0} {$round < 6} {incr round} {
-    set changed 0
-    foreach inst $trunk {
-        set before [spread]
-        set master [$inst getMaster]
-        set other [flavour_of $master]
-        if {$other eq "NULL"} continue
-        $inst swapMaster $other
-        if {[spread] < $before - 0.1} {
-            incr changed
-            puts "trim: [$inst getName] to [$other getName]"
-        } else {
-            $inst swapMaster $master
-        }
+set base [arrivals]
+set effects {}
+foreach inst $trunk {
+    set master [$inst getMaster]
+    set other [flavour_of $master]
+    if {$other eq "NULL"} {
+        error "trim: [$master getName] has no other flavour"
     }
-    if {!$changed} break
+    $inst swapMaster $other
+    lappend effects [lmap after [arrivals] before $base {expr {$after - $before}}]
+    $inst swapMaster $master
 }
+
+# Gray-code walk: each step swaps one cell, so the taps change by its effect.
+set count [llength $trunk]
+set current $base
+set best [list [spread_of $base] 0 0]
+set code 0
+for {set step 1} {$step < (1 << $count)} {incr step} {
+    set bit 0
+    while {!(($step >> $bit) & 1)} {
+        incr bit
+    }
+    set code [expr {$code ^ (1 << $bit)}]
+    set sign [expr {($code >> $bit) & 1 ? 1.0 : -1.0}]
+    set current [lmap value $current effect [lindex $effects $bit] {expr {$value + $sign * $effect}}]
+    set value [spread_of $current]
+    set swaps [popcount $code]
+    if {$value < [lindex $best 0] - 0.01 || (abs($value - [lindex $best 0]) <= 0.01 && $swaps < [lindex $best 1])} {
+        set best [list $value $swaps $code]
+    }
+}
+lassign $best predicted swaps code
+for {set bit 0} {$bit < $count} {incr bit} {
+    if {($code >> $bit) & 1} {
+        set inst [lindex $trunk $bit]
+        set other [flavour_of [$inst getMaster]]
+        $inst swapMaster $other
+        puts "trim: [$inst getName] to [$other getName]"
+    }
+}
+lappend lines [format "trim: %d swaps, predicted spread %.1f ps" $swaps $predicted]
 lappend lines [report_taps trimmed]
 foreach inst $trunk {
     lappend lines "trim: [$inst getName] [[$inst getMaster] getName]"
