@@ -21,7 +21,7 @@ floorplan: $(TILE_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.odb
 place: $(TILE_BUILD)/place.odb $(TOP_BUILD)/place.odb
 cts: $(TILE_BUILD)/cts.odb $(TOP_BUILD)/cts.odb
 route: $(TILE_BUILD)/route.odb $(TOP_BUILD)/route.odb
-eco: $(TOP_BUILD)/eco.odb
+eco: $(TOP_BUILD)/close.odb
 trim: $(TOP_BUILD)/final.def
 views: $(TILE_VIEWS) $(TOP_BUILD)/views/omu.lef
 gds: $(TILE_BUILD)/omu_tile.gds $(TOP_BUILD)/omu.gds
@@ -80,21 +80,24 @@ TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.odb $(TOP_SETUP) flow/omu/place.tcl
 TOP_CTS_INPUTS := $(TOP_BUILD)/place.odb $(TOP_SETUP) flow/omu/cts.tcl
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/cts.odb $(TOP_SETUP) flow/omu/route.tcl
 TOP_ECO_INPUTS := $(TOP_BUILD)/route.odb $(TOP_SETUP) flow/omu/eco.tcl
+TOP_CLOSE_INPUTS := $(TOP_BUILD)/eco.odb $(TOP_SETUP) flow/omu/close.tcl
 
 $(eval $(call content_stamp,$(TOP_BUILD)/floorplan.sha256,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,$(TOP_BUILD)/place.sha256,$(TOP_PLACE_INPUTS)))
 $(eval $(call content_stamp,$(TOP_BUILD)/cts.sha256,$(TOP_CTS_INPUTS)))
 $(eval $(call content_stamp,$(TOP_BUILD)/route.sha256,$(TOP_ROUTE_INPUTS)))
 $(eval $(call content_stamp,$(TOP_BUILD)/eco.sha256,$(TOP_ECO_INPUTS)))
+$(eval $(call content_stamp,$(TOP_BUILD)/close.sha256,$(TOP_CLOSE_INPUTS)))
 
 $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.sha256
 	$(call layout,flow/omu/$*.tcl,$(TOP_BUILD),$(TOP_BUILD)/$*.log)
 
-# The ECO on the routed database, then the tap trim, which swaps trunk
-# buffers between flavours of one layout on the sign-off extraction and writes
-# the top's final DEF. OpenROAD runs the trim: see flow/omu/trim.tcl.
-$(TOP_BUILD)/eco.def: $(TOP_BUILD)/eco.odb
-TOP_TRIM_INPUTS := $(TOP_BUILD)/eco.def $(TOP_SETUP) flow/omu/trim.tcl flow/omu/trim_write.tcl
+# The ECO on the routed database, a closing route of the violations that it
+# left, then the tap trim, which swaps trunk buffers between flavours of one
+# layout on the sign-off extraction and writes the top's final DEF. OpenROAD
+# runs the trim: see flow/omu/trim.tcl.
+$(TOP_BUILD)/close.def: $(TOP_BUILD)/close.odb
+TOP_TRIM_INPUTS := $(TOP_BUILD)/close.def $(TOP_SETUP) flow/omu/trim.tcl flow/omu/trim_write.tcl
 $(eval $(call content_stamp,$(TOP_BUILD)/trim.sha256,$(TOP_TRIM_INPUTS)))
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/trim.sha256
 	BUILD=$(TOP_BUILD) openroad -no_splash -exit flow/omu/trim.tcl > $(TOP_BUILD)/trim.log 2>&1
@@ -103,7 +106,7 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/trim.sha256
 $(TOP_BUILD)/omu.gds: $(TOP_BUILD)/final.def $(TILE_BUILD)/views/omu_tile.lef $(TILE_BUILD)/omu_tile.gds flow/lib/stream_gds.py
 	$(STREAM) omu $< $@ $(TILE_BUILD)/views/omu_tile.lef $(TILE_BUILD)/omu_tile.gds > $(TOP_BUILD)/stream.log 2>&1
 
-$(TOP_BUILD)/views/omu.lef: $(TOP_BUILD)/eco.odb flow/omu/views.tcl
+$(TOP_BUILD)/views/omu.lef: $(TOP_BUILD)/close.odb flow/omu/views.tcl
 	$(call layout,flow/omu/views.tcl,$(TOP_BUILD),$(TOP_BUILD)/views.log)
 
 # CHECKS
@@ -152,9 +155,10 @@ signoff: views gds
 # copy adds the power that the tile drew in that window (runs/omu_tile-hotspot.rst),
 # a bound for the four tiles outside it. A partial run, in a folder of its own.
 HOTSPOT_TILE_MW := 8.15
+HOTSPOT_CORES ?= 4
 hotspot-power: gds
 	python3 scripts/hotspot_config.py signoff/omu.toml west omu_tile=$(HOTSPOT_TILE_MW) > build/omu_hotspot.toml
-	signoff run --only power,ir --out build/signoff/omu-hotspot build/omu_hotspot.toml
+	signoff run -j $(HOTSPOT_CORES) --only power,ir --out build/signoff/omu-hotspot build/omu_hotspot.toml
 
 clean:
 	rm -rf $(TILE_BUILD) $(TOP_BUILD)

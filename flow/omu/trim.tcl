@@ -1,16 +1,16 @@
 # TAP TRIM
 # The ECO balances the clock taps on the router's own extraction, which reads
 # the north branch up to 8 ps later than the extraction that sign-off and the
-# tap check use (top run 1). This last stage reads the ECO's DEF in OpenROAD,
-# extracts it as sign-off does, and trims the taps by swapping trunk buffers
-# between their LVT and SLVT flavours. The flavours share one layout, so no
-# wire moves and nothing is routed again. Decisions are made at SS, where the
-# plan's 10 ps limit is checked.
+# tap check use (top run 1). This last stage reads the closing route's DEF in
+# OpenROAD, extracts it as sign-off does, and trims the taps by swapping trunk
+# buffers between their LVT and SLVT flavours. The flavours share one layout,
+# so no wire moves and nothing is routed again. Decisions are made at SS,
+# where the plan's 10 ps limit is checked.
 source flow/omu/setup.tcl
 
 read_platform 1 SS
 read_tile_views 1 SS
-read_def $build/eco.def
+read_def $build/close.def
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $func_sdc

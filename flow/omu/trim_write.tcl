@@ -1,11 +1,11 @@
 # TRIMMED DEF
-# Applies the trunk flavours that flow/omu/trim.tcl chose to the ECO's DEF,
+# Applies the trunk flavours that flow/omu/trim.tcl chose to the closing route's DEF,
 # which is read without extraction, so every wire and patch stays as routed.
 source flow/omu/setup.tcl
 
 read_platform 1 SS
 read_tile_views 1 SS
-read_def $build/eco.def
+read_def $build/close.def
 
 set block [ord::get_db_block]
 set channel [open $build/trim_cells.txt]

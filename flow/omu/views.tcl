@@ -2,7 +2,7 @@ source flow/omu/setup.tcl
 
 read_platform 0
 read_tile_views 0
-read_db $build/eco.odb
+read_db $build/close.odb
 set_platform_rules
 
 # HAND-OFF VIEWS

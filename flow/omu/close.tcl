@@ -1,0 +1,74 @@
+source flow/omu/setup.tcl
+
+read_platform 0 {SS FF}
+read_tile_views 0 {SS FF}
+read_db $build/eco.odb
+set_platform_rules
+set ::clock_tree_built 1
+read_mode_constraints $func_sdc
+
+# PORT BUFFERS
+# Every switching port meets a buffer first. Timing repair in placement took
+# out the buffer of hit_valid[0] (top run 2), so a port whose net reaches a
+# cell other than a buffer gets one again here, placed and routed like the
+# ECO's edits.
+set block [ord::get_db_block]
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set cells [lsort -unique [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]]
+    if {[llength $cells] == 0} continue
+    if {[llength [lsearch -all -inline -not -regexp $cells {^BUF}]] > 0} {
+        lappend port_nets [$net getName]
+    }
+}
+puts "close: [llength $port_nets] ports without a buffer: $port_nets"
+if {[llength $port_nets] > 0} {
+    follow_edits
+    foreach name $port_nets {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets $name] -buffer_name port_buffer
+    }
+    follow_edits -detailed -extract_args [list -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules]
+}
+
+# CLOSING ROUTE
+# The ECO's detailed route of the hold buffers can end with a few shorts where
+# more nets than tracks meet (five where the fill data bus enters tiles 3 and 4
+# beside the north tap, on the frozen RTL), and further calls of the router
+# from those wires do not open them. Here the router first lists what is left;
+# then, up to three times, the wires of every net that the list names are
+# removed and the router runs again, which lets those nets take other tracks.
+set report $build/close_drc.rpt
+file delete $report
+detailed_route -check_only -output_drc $report
+for {set call 1} {$call <= 3} {incr call} {
+    if {![file exists $report]} {
+        error "close: the router wrote no report"
+    }
+    if {[file size $report] == 0} break
+    set channel [open $report]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+    close $channel
+    set removed 0
+    foreach word $names {
+        set net [$block findNet [string range $word 4 end]]
+        if {$net eq "NULL"} {
+            error "close: no net [string range $word 4 end]"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
+    }
+    puts "close: call $call, wires of $removed nets removed"
+    detailed_route -output_drc $report
+}
+puts "close: [expr {[file size $report] == 0 ? "no violation" : "violations"} ] left"
+
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+report_stage close $build
+write_db $build/close.odb
+write_def $build/close.def
