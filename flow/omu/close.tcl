@@ -67,6 +67,19 @@ for {set call 1} {$call <= 3} {incr call} {
 }
 puts "close: [expr {[file size $report] == 0 ? "no violation" : "violations"} ] left"
 
+# FILL
+# The port buffers' placement takes all fill and decap out, so they go back
+# once the route is closed, in both flavours as in the ECO.
+set fillers {}
+foreach flavor {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$flavor
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage close $build
