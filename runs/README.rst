@@ -100,3 +100,33 @@ blocks break, and area the placed cell area with the utilisation.
      - see record
      - see record
      - ``omu-1.rst``
+   * - top 2
+     - ``omu``
+     - sign-off of the ECO layout, frozen RTL, FAIL
+     - +16.4
+     - 0
+     - +9.2 (FF)
+     - 0 edges short
+     - 0 (5 router shorts)
+     - 8,075 um2, 50.2%
+     - ``omu-2.rst``
+   * - top hot spot
+     - ``omu``
+     - power and IR only, hot-spot window, top 2's layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 92.87 mW, IR 1.73%
+     - ``omu-hotspot.rst``
+   * - top 3
+     - ``omu``
+     - sign-off of the closed layout, PASS
+     - +14.0
+     - 0
+     - +9.2 (FF)
+     - 0 edges short
+     - 0
+     - 8,075 um2, 50.2%
+     - ``omu-3.rst``

@@ -42,10 +42,11 @@ script:
 
 The five shorts that the ECO's route left lie where the fill data bus enters
 tiles 3 and 4 beside the north tap (x 376 to 381 um, y 158 to 177 um), with
-more nets than tracks. Further calls of the router from those wires ended
+more nets than tracks. The routing stage's global route had warned of that
+place: no gcell edge was short of tracks, but 8% of the die asked for more
+than detailed routing can fill, up to 142% near (345.4, 176.7) um. Further calls of the router from those wires ended
 each with 5 to 15 violations. This run's layout keeps them; the closing route
-stage that came after it (top run 3) removes the wires of the nets that the
-router names before each further call, and closed the route.
+stage that came after it closed the route (top run 3).
 
 The tap trim chose its swaps one at a time at first and kept the 9.7 ps,
 because one flavour step moves the taps behind a cell by 5 to 11 ps. It now
