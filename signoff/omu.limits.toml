@@ -91,3 +91,10 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_hits_per_cycle"
 min = 8.0
+
+# OUTLINE
+# Frozen with the RTL: the 4:1 strip that holds the tiles at their starting
+# utilization of 58%, 741.96 x 185.49 um.
+[[goal]]
+figure = "die_area_um2"
+max = 137630

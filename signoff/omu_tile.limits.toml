@@ -27,3 +27,10 @@ uncertainty_ns = [0.008, 0.030]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# OUTLINE
+# Frozen with the RTL: the 2:1 tile at its starting utilization of 58%,
+# 61.13 x 120.15 um.
+[[goal]]
+figure = "die_area_um2"
+max = 7345
