@@ -3,13 +3,14 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef build/omu_tile/views/omu_tile.lef
-foreach group {SEQ_LVT_SS_nldm_220123.lib AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz
-               OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz
-               AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz
-               OA_SLVT_SS_nldm_211120.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
+set corner $::env(CORNER)
+foreach group {SEQ_LVT_@_nldm_220123.lib AO_LVT_@_nldm_211120.lib.gz INVBUF_LVT_@_nldm_220122.lib.gz
+               OA_LVT_@_nldm_211120.lib.gz SIMPLE_LVT_@_nldm_211120.lib.gz
+               AO_SLVT_@_nldm_211120.lib.gz INVBUF_SLVT_@_nldm_220122.lib.gz
+               OA_SLVT_@_nldm_211120.lib.gz SIMPLE_SLVT_@_nldm_211120.lib.gz} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list @ $corner] $group]
 }
-read_liberty build/omu_tile/views/omu_tile_ss.lib
+read_liberty build/omu_tile/views/omu_tile_[string tolower $corner].lib
 read_def $::env(DEF)
 set ::clock_tree_built 1
 read_sdc constraints/omu.func.sdc
@@ -18,13 +19,13 @@ source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 file mkdir build/omu/taps
-write_spef build/omu/taps/route.spef
-read_spef build/omu/taps/route.spef
+write_spef build/omu/taps/$corner.spef
+read_spef build/omu/taps/$corner.spef
 
 # TAP SPREAD
-# Arrival of the clock at the output of each column tap and the north tap, at
-# SS on the routed wires. The plan allows 10 ps between the earliest and the
-# latest.
+# Arrival of the clock at the output of each column tap and north tap on the
+# routed wires, at one corner a session. The plan allows 10 ps between the
+# earliest and the latest.
 set arrivals {}
 foreach tap [lsort [lmap cell [get_cells clk_tap_*] {get_full_name $cell}]] {
     set arrival [get_property [get_pins $tap/Y] arrival_max_rise]
@@ -32,8 +33,8 @@ foreach tap [lsort [lmap cell [get_cells clk_tap_*] {get_full_name $cell}]] {
     lappend arrivals $arrival
 }
 set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-if {[llength $arrivals] != 9 || $spread > 10.0} {
-    puts [format "FAIL %d taps, spread %.1f ps" [llength $arrivals] $spread]
+if {[llength $arrivals] != 12 || $spread > 10.0} {
+    puts [format "FAIL %s: %d taps, spread %.1f ps" $corner [llength $arrivals] $spread]
     exit 1
 }
-puts [format "PASS 9 taps, spread %.1f ps" $spread]
+puts [format "PASS %s: 12 taps, spread %.1f ps" $corner $spread]

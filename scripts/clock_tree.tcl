@@ -60,10 +60,10 @@ foreach clock [lsort [lmap one [all_clocks] {get_name $one}]] {
 }
 
 # TAPS AND TILE PINS
-# The column taps and the north tap are held within 10 ps of each other,
+# The column taps and the north taps are held within 10 ps of each other,
 # and the tiles' clock pins with them, since each column tap drives its tile.
 set taps {}
-foreach name {0 1 2 3 4 5 6 7 north} {
+foreach name {0 1 2 3 4 5 6 7 north_0 north_1 north_2 north_3} {
     lappend taps [arrival clk_tap_$name/Y]
 }
 check {[spread $taps] <= $max_tap_spread} [format "clock taps %s ps, spread %.1f ps, limit %.1f" \

@@ -1,4 +1,5 @@
 source flow/omu/setup.tcl
+source tools/edits.tcl
 
 read_platform 0 {SS FF}
 read_tile_views 0 {SS FF}
@@ -25,17 +26,17 @@ foreach bterm [$block getBTerms] {
 }
 puts "close: [llength $port_nets] ports without a buffer: $port_nets"
 if {[llength $port_nets] > 0} {
-    follow_edits
+    edits_begin
     foreach name $port_nets {
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets $name] -buffer_name port_buffer
     }
-    follow_edits -detailed -extract_args [list -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules]
+    edits_finish $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 }
 
 # CLOSING ROUTE
 # The ECO's detailed route of the hold buffers can end with a few shorts where
-# more nets than tracks meet (five where the fill data bus enters tiles 3 and 4
-# beside the north tap, on the frozen RTL), and further calls of the router
+# more nets than tracks meet (five where the fill data bus entered tiles 3 and 4
+# beside the former single north tap, top run 2), and further calls of the router
 # from those wires do not open them. Here the router first lists what is left;
 # then, up to three times, the wires of every net that the list names are
 # removed and the router runs again, which lets those nets take other tracks.

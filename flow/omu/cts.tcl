@@ -16,24 +16,26 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $units}]
 set halo [expr {2 * $row_height}]
-set centres {}
+set pins {}
 foreach tile $tiles {
-    set box [[$block findInst $tile] getBBox]
-    lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set inst [$block findInst $tile]
+    set box [[$inst findITerm clk] getBBox]
+    lappend pins [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set box [$inst getBBox]
     set tile_bottom [expr {double([$box yMin]) / $units}]
     set tile_top [expr {double([$box yMax]) / $units}]
 }
-set column_pitch [expr {([lindex $centres end] - [lindex $centres 0]) / ([llength $tiles] - 1)}]
-set middle [expr {([lindex $centres 0] + [lindex $centres end]) / 2}]
+set column_pitch [expr {([lindex $pins end] - [lindex $pins 0]) / ([llength $tiles] - 1)}]
+set middle [expr {([lindex $pins 0] + [lindex $pins end]) / 2}]
 set trunk_y [expr {$tile_bottom - $halo - 3 * $row_height}]
-set north_y [expr {$tile_top + $halo + 3 * $row_height}]
+set north_y [expr {$tile_top + $halo + 14 * $row_height}]
 
 proc microns {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# A trunk buffer centred on x, y, fixed against later steps.
-proc add_trunk_buffer {name master x y} {
+# A clock cell centred on x, y.
+proc add_clock_cell {name master x y} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set cell [[ord::get_db] findMaster $master]
@@ -44,7 +46,7 @@ proc add_trunk_buffer {name master x y} {
 }
 
 # A clock net from the driver's Y to each load's A.
-proc add_trunk_net {name driver loads} {
+proc add_clock_net {name driver loads} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType CLOCK
     [$driver findITerm Y] connect $net
@@ -54,149 +56,342 @@ proc add_trunk_net {name driver loads} {
     return $net
 }
 
-# SINKS BY TAP
-# Each tile's clk pin and the band registers of its column go to that
-# column's tap. Registers of the north band within 75 um of the centre (fill
-# arbiter, fill return register and final merge) go to the north tap.
+# TRUNK
+# Every tap sits behind the same four trunk cells and the same wire: an arm
+# of two column pitches from its root, one pitch to the second level and half
+# a pitch to the tap, each later driver loaded by two equal arms. The column
+# taps lie in the south band under their tiles' clk pins. The north branch takes
+# its first arm up the middle channel, whose height plus a short jog west
+# makes the same two pitches, and fans out to four taps in the north band, so
+# it matches a column branch by construction and at every corner.
+set trunk_cell BUFx16f_ASAP7_75t_L
+set tap_cell BUFx12f_ASAP7_75t_L
+set first_arm [expr {2 * $column_pitch}]
+set root_offset 2.0
+set north_root_y [expr {$trunk_y - 2 * $row_height}]
+set north_x [expr {$middle - ($first_arm - $root_offset - ($north_y - $north_root_y))}]
+if {$north_x > $middle} {
+    error "clock: the north arm is longer than two column pitches"
+}
+
+# The port feeds three roots side by side, one an arm, so that no arm
+# shares wire with another.
+set first {}
+set roots {}
+foreach side {w e} offset {-1 1} {
+    set root [add_clock_cell clk_root_$side $trunk_cell [expr {$middle + $offset * $root_offset}] $trunk_y]
+    set x [expr {$middle + $offset * $first_arm}]
+    set driver [add_clock_cell clk_trunk_1_$side $trunk_cell $x $trunk_y]
+    add_clock_net clk_root_${side}_out $root [list $driver]
+    lappend roots $root
+    lappend first [list $driver $x $trunk_y]
+}
+set root [add_clock_cell clk_root_n $trunk_cell $middle $north_root_y]
+set north_first [add_clock_cell clk_north_1 $trunk_cell $north_x $north_y]
+add_clock_net clk_root_n_out $root [list $north_first]
+lappend roots $root
+lappend first [list $north_first $north_x $north_y]
+foreach root $roots {
+    [$root findITerm A] connect [[$block findBTerm clk] getNet]
+}
+
+# Second level and taps. Column taps are named by their tile, north taps
+# from west to east.
+set tap_keys {}
+set north_index 0
+set second_index 0
+foreach entry $first {
+    lassign $entry driver x y
+    set north [expr {$y > $tile_top}]
+    set loads {}
+    set seconds {}
+    foreach side {-1 1} {
+        set second_x [expr {$x + $side * $column_pitch}]
+        set name [expr {$north ? "clk_north_2_[expr {$side < 0 ? "w" : "e"}]" : "clk_trunk_2_$second_index"}]
+        if {!$north} {
+            incr second_index
+        }
+        set second [add_clock_cell $name $trunk_cell $second_x $y]
+        lappend loads $second
+        lappend seconds [list $second $second_x]
+    }
+    add_clock_net [$driver getName]_out $driver $loads
+    foreach pair $seconds {
+        lassign $pair second second_x
+        set taps_here {}
+        foreach side {-1 1} {
+            set tap_x [expr {$second_x + $side * $column_pitch / 2}]
+            if {$north} {
+                set key north_$north_index
+                incr north_index
+            } else {
+                set key [expr {int(round(($tap_x - [lindex $pins 0]) / $column_pitch))}]
+            }
+            set tap [add_clock_cell clk_tap_$key $tap_cell $tap_x $y]
+            set tap_at($key) [list $tap $tap_x $y]
+            lappend taps_here $tap
+            lappend tap_keys $key
+        }
+        add_clock_net [$second getName]_out $second $taps_here
+    }
+}
+
+# BAND ROOTS
+# Each tap drives its tile's clk pin, and nothing else but one band root
+# beside it, the same cell in every column, so that all tile pins see the
+# same load and wire. The band registers hang below the band roots, in trees
+# that are built and delayed to the tiles' flops below.
+set band_cell BUFx4_ASAP7_75t_L
+foreach key $tap_keys {
+    lassign $tap_at($key) tap x y
+    set band_root($key) [add_clock_cell clk_band_$key $band_cell [expr {$x + 3.0}] $y]
+    set loads [list $band_root($key)]
+    set net [add_clock_net clk_tap_${key}_out $tap $loads]
+    if {[string is integer $key]} {
+        [[$block findInst [lindex $tiles $key]] findITerm clk] connect $net
+    }
+}
+
+# SINKS BY BAND ROOT
+# North band registers go to the nearest north root, the others to the
+# nearest column root.
 set clock_net [[$block findBTerm clk] getNet]
-set sinks(north) {}
-for {set column 0} {$column < [llength $tiles]} {incr column} {
-    set sinks($column) {}
+foreach key $tap_keys {
+    set sinks($key) {}
 }
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    set index [lsearch -exact $tiles [$inst getName]]
-    if {$index >= 0} {
-        lappend sinks($index) $iterm
+    if {[string match clk_root_* [$inst getName]]} {
         continue
     }
     set box [$inst getBBox]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {$y > $tile_top && abs($x - $middle) <= 75.0} {
-        lappend sinks(north) $iterm
+    set best {}
+    foreach key $tap_keys {
+        if {($y > $tile_top) != [string match north_* $key]} {
+            continue
+        }
+        set distance [expr {abs($x - [lindex $tap_at($key) 1])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $key]
+        }
+    }
+    lappend sinks([lindex $best 1]) $iterm
+}
+set band_nets {}
+foreach key $tap_keys {
+    if {[llength $sinks($key)] == 0} {
         continue
     }
-    set column [expr {round(($x - [lindex $centres 0]) / $column_pitch)}]
-    set column [expr {min(max($column, 0), [llength $tiles] - 1)}]
-    lappend sinks($column) $iterm
-}
-
-# TRUNK
-# A root at the south centre, then two, four and eight buffers along the south
-# band, so every way to a column tap is 3.5 column pitches of wire through the
-# same cells. The north branch goes up the middle channel to the north tap.
-set trunk_cell BUFx16f_ASAP7_75t_L
-set root [add_trunk_buffer clk_root $trunk_cell $middle $trunk_y]
-set first {}
-foreach side {-1 1} {
-    lappend first [add_trunk_buffer clk_trunk_1_[expr {$side < 0 ? "w" : "e"}] $trunk_cell \
-        [expr {$middle + $side * 2 * $column_pitch}] $trunk_y]
-}
-set north_start [add_trunk_buffer clk_north_1 $trunk_cell $middle [expr {$trunk_y - 2 * $row_height}]]
-set root_net [add_trunk_net clk_trunk_0 $root [concat $first $north_start]]
-[$root findITerm A] connect $clock_net
-
-set second {}
-foreach driver $first offset {-2 2} {
-    set loads {}
-    foreach side {-1 1} {
-        set inst [add_trunk_buffer clk_trunk_2_[llength $second] $trunk_cell \
-            [expr {$middle + ($offset + $side) * $column_pitch}] $trunk_y]
-        lappend loads $inst
-        lappend second [list $inst [expr {$offset + $side}]]
-    }
-    add_trunk_net [$driver getName]_out $driver $loads
-}
-
-set tap_nets {}
-foreach entry $second {
-    lassign $entry driver offset
-    set loads {}
-    foreach side {-1 1} {
-        set column [expr {int(round($offset + $side * 0.5 + 3.5))}]
-        set tap [add_trunk_buffer clk_tap_$column BUFx12f_ASAP7_75t_L [lindex $centres $column] $trunk_y]
-        lappend loads $tap
-        set taps($column) $tap
-    }
-    add_trunk_net [$driver getName]_out $driver $loads
-}
-
-set north_middle [add_trunk_buffer clk_north_2 $trunk_cell $middle $north_y]
-add_trunk_net clk_north_1_out $north_start [list $north_middle]
-set taps(north) [add_trunk_buffer clk_tap_north BUFx12f_ASAP7_75t_L [expr {$middle + 3.0}] $north_y]
-add_trunk_net clk_north_2_out $north_middle [list $taps(north)]
-
-# Sinks move from the port's net to their tap.
-foreach key [array names taps] {
-    set net [odb::dbNet_create $block clk_tap_${key}_out]
+    set net [odb::dbNet_create $block clk_band_${key}_out]
     $net setSigType CLOCK
-    [$taps($key) findITerm Y] connect $net
+    [$band_root($key) findITerm Y] connect $net
     foreach iterm $sinks($key) {
         $iterm disconnect
         $iterm connect $net
     }
-    lappend tap_nets $net
-    puts "clock: tap $key drives [llength $sinks($key)] sinks"
+    lappend band_nets $net
+    puts "clock: band root $key drives [llength $sinks($key)] sinks"
+}
+foreach key $tap_keys {
+    if {[llength $sinks($key)] == 0} {
+        odb::dbInst_destroy $band_root($key)
+        unset band_root($key)
+        puts "clock: column $key has no band registers"
+    }
+}
+if {[llength [$clock_net getITerms]] != 3} {
+    error "clock: [expr {[llength [$clock_net getITerms]] - 3}] sinks left on the port's net"
 }
 detailed_placement
 
-# LEAF TREES
-# The trunk cells and nets are fixed, so the tree builder starts below the
-# taps. It balances each tap's band registers, clock gates included, against
-# the tile's clk pin plus the insertion delay that the tile's Liberty gives.
-set_dont_touch [get_cells {clk_root clk_trunk_* clk_north_* clk_tap_*}]
-set_dont_touch [get_nets {clk clk_trunk_* clk_north_*}]
+# BAND TREES
+# The trunk, taps and tile pin nets are fixed, so the tree builder starts at
+# the band roots. Listing the band nets with -clk_nets would leave the nets
+# behind clock gates without a tree, so the fixed nets bound it instead.
+set trunk_cells [get_cells {clk_root_* clk_trunk_* clk_north_* clk_tap_* clk_band_*}]
+set_dont_touch $trunk_cells
+set_dont_touch [get_nets {clk clk_root_* clk_trunk_* clk_north_* clk_tap_*}]
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 20
+clock_tree_synthesis -max_skew 20 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
-# NORTH BRANCH BALANCE
-# The north branch has less wire than the column branches. Once the taps
-# carry their trees, its two buffers take the sizes that bring the north tap
-# closest to the mean column tap.
-proc tap_arrivals {} {
-    global taps tiles
-    estimate_parasitics -placement
-    set columns {}
-    for {set column 0} {$column < [llength $tiles]} {incr column} {
-        lappend columns [get_property [get_pins clk_tap_$column/Y] arrival_max_rise]
+# BAND DELAY
+# A tile's flops see its clk pin plus the insertion delay that the tile's
+# Liberty gives (max_clock_tree_path, rising, at the pin's slew). Each band
+# root gets a chain of LVT buffers, the same kind of cell as the tile's own
+# tree, so that the mean of its registers lands there; the last cell's size
+# takes up the rest. Chains in LVT track the tile's tree across corners,
+# which the flat timing check judges at SS and FF.
+proc tile_insertion {lib slew} {
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    if {![regexp {max_clock_tree_path;\s*cell_rise\(([^)]*)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+        error "clock: no max_clock_tree_path in $lib"
     }
-    return [list $columns [get_property [get_pins clk_tap_north/Y] arrival_max_rise]]
+    set start [string first "lu_table_template($template)" $text]
+    if {$start < 0 || ![regexp {index_1\("([^"]*)"\)} [string range $text $start [expr {$start + 400}]] -> index]} {
+        error "clock: no template $template in $lib"
+    }
+    set index [split $index ,]
+    set values [split $values ,]
+    for {set point 1} {$point < [llength $index] - 1 && [lindex $index $point] < $slew} {incr point} {}
+    set x0 [lindex $index [expr {$point - 1}]]
+    set x1 [lindex $index $point]
+    set y0 [lindex $values [expr {$point - 1}]]
+    set y1 [lindex $values $point]
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
-unset_dont_touch [get_cells {clk_north_1 clk_north_2}]
-set best {}
-foreach start {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
-    foreach middle_cell {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
-        $north_start swapMaster [[ord::get_db] findMaster $start]
-        $north_middle swapMaster [[ord::get_db] findMaster $middle_cell]
-        lassign [tap_arrivals] columns north
-        set mean [expr {[tcl::mathop::+ {*}$columns] / [llength $columns]}]
-        set error [expr {abs($north - $mean)}]
-        if {$best eq "" || $error < [lindex $best 0]} {
-            set best [list $error $start $middle_cell]
+# Flops below a net, through buffers and clock gates.
+proc band_flops {net} {
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match {*DF*} $master]} {
+            lappend flops [$inst getName]/[[$iterm getMTerm] getName]
+        } elseif {[$inst findITerm Y] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+            set out [$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "GCLK"}]]
+            if {[$out getNet] ne "NULL"} {
+                lappend flops {*}[band_flops [$out getNet]]
+            }
+        }
+    }
+    return $flops
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+set chain_cell BUFx4_ASAP7_75t_L
+proc build_chain {key count} {
+    global band_root band_chain chain_cell block
+    foreach inst $band_chain($key) {
+        odb::dbInst_destroy $inst
+    }
+    set band_chain($key) {}
+    set root $band_root($key)
+    set out [[$root findITerm Y] getNet]
+    for {set index 0} {[set old [$block findNet clk_band_${key}_chain_$index]] ne "NULL"} {incr index} {
+        odb::dbNet_destroy $old
+    }
+    if {$count == 0} {
+        [$root findITerm Y] connect [$block findNet clk_band_${key}_out]
+        return
+    }
+    [$root findITerm Y] disconnect
+    set location [$root getLocation]
+    set driver $root
+    for {set index 0} {$index < $count} {incr index} {
+        set net [odb::dbNet_create $block clk_band_${key}_chain_$index]
+        $net setSigType CLOCK
+        [$driver findITerm Y] connect $net
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $chain_cell] clk_band_${key}_delay_$index]
+        $cell setLocation [lindex $location 0] [lindex $location 1]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        lappend band_chain($key) $cell
+        set driver $cell
+    }
+    [$driver findITerm Y] connect [$block findNet clk_band_${key}_out]
+}
+
+set tile_lib $tile_views/omu_tile_ss.lib
+unset_dont_touch [get_cells clk_band_*]
+set keys [array names band_root]
+foreach key $keys {
+    set band_chain($key) {}
+    set flops($key) [band_flops [$block findNet clk_band_${key}_out]]
+}
+estimate_parasitics -placement
+set pin_arrivals [lmap tile $tiles {get_property [get_pins $tile/clk] arrival_max_rise}]
+if {[catch {get_property [get_pins [lindex $tiles 3]/clk] slew_max_rise} pin_slew] || ![string is double -strict $pin_slew]} {
+    error "clock: no slew at the tile clk pin: $pin_slew"
+}
+set insertion [tile_insertion $tile_lib $pin_slew]
+set pin_mean [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals]}]
+puts [format "clock: tile insertion %.1f ps at %.1f ps slew" $insertion $pin_slew]
+foreach key $keys {
+    set pin [expr {[string is integer $key] ? [lindex $pin_arrivals $key] : $pin_mean}]
+    set target($key) [expr {$pin + $insertion}]
+}
+
+# Length first, from the delay that one chain cell adds, then once more.
+set step 0.0
+foreach key $keys {
+    set before($key) [mean_arrival $flops($key)]
+}
+foreach key $keys {
+    build_chain $key 1
+}
+estimate_parasitics -placement
+foreach key $keys {
+    set step [expr {$step + [mean_arrival $flops($key)] - $before($key)}]
+}
+set step [expr {$step / [llength $keys]}]
+for {set pass 0} {$pass < 2} {incr pass} {
+    foreach key $keys {
+        set length [llength $band_chain($key)]
+        set error [expr {$target($key) - [mean_arrival $flops($key)]}]
+        set length [expr {max(0, $length + int(round($error / $step)))}]
+        build_chain $key $length
+    }
+    estimate_parasitics -placement
+}
+
+# Last cell's size, tried on all roots at once since the trees are apart.
+set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+foreach key $keys {
+    set best_size($key) {}
+}
+foreach size $sizes {
+    foreach key $keys {
+        if {[llength $band_chain($key)]} {
+            [lindex $band_chain($key) end] swapMaster [[ord::get_db] findMaster $size]
+        }
+    }
+    foreach key $keys {
+        set error [expr {abs([mean_arrival $flops($key)] - $target($key))}]
+        if {$best_size($key) eq "" || $error < [lindex $best_size($key) 0]} {
+            set best_size($key) [list $error $size]
         }
     }
 }
-lassign $best error start middle_cell
-$north_start swapMaster [[ord::get_db] findMaster $start]
-$north_middle swapMaster [[ord::get_db] findMaster $middle_cell]
-detailed_placement
-set_dont_touch [get_cells {clk_north_1 clk_north_2}]
-
-# TAP REPORT
-lassign [tap_arrivals] columns north
-set all [concat $columns [list $north]]
-set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
-set channel [open $build/clock_taps.txt w]
-puts $channel "north branch $start $middle_cell"
-for {set column 0} {$column < [llength $tiles]} {incr column} {
-    puts $channel [format "tap %s %.1f ps" $column [lindex $columns $column]]
+foreach key $keys {
+    if {[llength $band_chain($key)]} {
+        [lindex $band_chain($key) end] swapMaster [[ord::get_db] findMaster [lindex $best_size($key) 1]]
+    }
 }
-puts $channel [format "tap north %.1f ps" $north]
-puts $channel [format "spread %.1f ps" $spread]
+detailed_placement
+set_dont_touch [get_cells clk_band_*]
+
+# TAP AND BAND REPORT
+estimate_parasitics -placement
+set channel [open $build/clock_taps.txt w]
+set arrivals {}
+foreach key $tap_keys {
+    set arrival [get_property [get_pins clk_tap_$key/Y] arrival_max_rise]
+    lappend arrivals $arrival
+    puts $channel [format "tap %s %.1f ps" $key $arrival]
+}
+puts $channel [format "tap spread %.1f ps" [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+foreach key [lsort $keys] {
+    set mean [mean_arrival $flops($key)]
+    puts $channel [format "band %s: %d flops, %d chain cells, mean %.1f ps, target %.1f ps, error %+.1f ps" \
+        $key [llength $flops($key)] [llength $band_chain($key)] $mean $target($key) [expr {$mean - $target($key)}]]
+}
 close $channel
-puts [format "clock: taps spread %.1f ps, north branch %s and %s" $spread $start $middle_cell]
+puts [exec cat $build/clock_taps.txt]
 
 # REPAIR
 # Port budgets count from the mean arrival of the built tree, so the
