@@ -1,28 +1,36 @@
 include tools/equiv.mk
 
 # CI SETTINGS
-# CI builds the tile through global placement and the top through synthesis,
+# CI builds the tile through its timing views and the top through synthesis,
 # and runs the sign-off function checks and the early constraint checks beside
 # that flow; coverage runs from the RTL freeze on. Flow stages keep their
-# THREADS, so CI builds what a local build does. The mutants of the top take
-# longest, as their model holds all eight tiles, so the top's function run
-# gets the most cores.
-CI_JOBS ?= 8
-CI_TOP_CORES ?= 8
-CI_TILE_CORES ?= 5
+# THREADS, so CI builds what a local build does.
+#
+# The mutants of each level are the longest chain, as their bench build holds
+# a testbench unit that compiles on one core for about nine minutes. They run
+# in a sign-off run of their own, so that their single-core steps never wait
+# for cores behind the other function checks' bench builds, and every other
+# step runs at a lower priority.
+CI_JOBS ?= 10
+CI_NICE ?= 10
+CI_MUTANT_TOP_CORES ?= 10
+CI_MUTANT_TILE_CORES ?= 6
+CI_FUNCTION_CORES ?= 8
 CI_EARLY_CORES ?= 2
-CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage
 CI_LOG := build/ci
-CI_STEPS := signoff-tile signoff-top synth-tile synth-top place-tile gate-tile \
-	netlist-tile equiv-tile floorplan early-tile early-top
+CI_MUTANT_STEPS := mutants-top mutants-tile
+CI_OTHER_STEPS := function-top function-tile synth-tile synth-top place-tile views-tile \
+	gate-tile netlist-tile equiv-tile floorplan early-tile early-top
+CI_STEPS := $(CI_MUTANT_STEPS) $(CI_OTHER_STEPS)
 
-.PHONY: ci ci-steps gate-tile equiv-tile check-floorplan-ci $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci gate-tile equiv-tile check-floorplan-ci $(addprefix ci-,$(CI_STEPS))
 
 # STEP RECORD
-# A step records its own time, counted from the end of the step it waits for
-# (AFTER, else the start of CI), and the time at which it ended.
+# A step records its own time, counted from the end of the last step it waits
+# for (AFTER, else the start of CI), and the time at which it ended.
 # $(call ci_record,STEP,AFTER,VERDICT)
-ci_record = now=$$(date +%s); begin=$$(cat $(CI_LOG)/$(if $(2),$(2).done,start)); \
+ci_record = now=$$(date +%s); begin=$$(cat $(if $(2),$(patsubst %,$(CI_LOG)/%.done,$(2)),$(CI_LOG)/start) | sort -n | tail -n 1); \
 	printf '%-14s %-5s %5d s, ended at %5d s\n' $(1) $(3) $$((now - begin)) $$((now - $$(cat $(CI_LOG)/start))) \
 	>> $(CI_LOG)/times.txt
 
@@ -35,30 +43,43 @@ ci_log = > $(CI_LOG)/$(1).log 2>&1; status=$$?; if [ $$status -ne 0 ]; then \
 	$(call ci_record,$(1),$(2),FAIL); tail -n 25 $(CI_LOG)/$(1).log; exit $$status; fi; \
 	tail -n 1 $(CI_LOG)/$(1).log
 
+# $(call ci_make,STEPS,JOBS)
+ci_make = $(MAKE) --no-print-directory --keep-going --output-sync=target -j $(2) $(addprefix ci-,$(1))
+
 # Every step runs, also after another has failed, so one run shows every
 # failure. A step that records no pass fails CI, whether it failed itself or
 # waited for one that did.
 ci:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG) && date +%s > $(CI_LOG)/start
-	@$(MAKE) --no-print-directory --keep-going --output-sync=target -j $(CI_JOBS) ci-steps; status=$$?; \
+	@$(call ci_make,$(CI_MUTANT_STEPS),2) & mutants=$$!; \
+	nice -n $(CI_NICE) $(call ci_make,$(CI_OTHER_STEPS),$(CI_JOBS)); status=$$?; \
+	wait $$mutants || status=1; \
 	echo "CI STEPS"; cat $(CI_LOG)/times.txt; \
 	for step in $(CI_STEPS); do \
 		test -f $(CI_LOG)/$$step.done || { grep -q "^$$step " $(CI_LOG)/times.txt || echo "$$step did not pass"; status=1; }; \
 	done; \
 	test $$status -eq 0 && echo "CI PASS" || { echo "CI FAIL"; exit 1; }
 
-ci-steps: $(addprefix ci-,$(CI_STEPS))
-
 # SIGN-OFF FUNCTION CHECKS
-ci-signoff-tile:
-	@signoff run signoff/omu_tile.toml -j $(CI_TILE_CORES) --only $(CI_FUNCTION_CHECKS) \
-		--out build/signoff/ci-omu_tile $(call ci_log,signoff-tile)
-	@$(call ci_done,signoff-tile)
+ci-mutants-top:
+	@signoff run signoff/omu.toml -j $(CI_MUTANT_TOP_CORES) --only mutants \
+		--out build/signoff/ci-mutants-omu $(call ci_log,mutants-top)
+	@$(call ci_done,mutants-top)
 
-ci-signoff-top:
-	@signoff run signoff/omu.toml -j $(CI_TOP_CORES) --only $(CI_FUNCTION_CHECKS) \
-		--out build/signoff/ci-omu $(call ci_log,signoff-top)
-	@$(call ci_done,signoff-top)
+ci-mutants-tile:
+	@signoff run signoff/omu_tile.toml -j $(CI_MUTANT_TILE_CORES) --only mutants \
+		--out build/signoff/ci-mutants-omu_tile $(call ci_log,mutants-tile)
+	@$(call ci_done,mutants-tile)
+
+ci-function-top:
+	@signoff run signoff/omu.toml -j $(CI_FUNCTION_CORES) --only $(CI_FUNCTION_CHECKS) \
+		--out build/signoff/ci-omu $(call ci_log,function-top)
+	@$(call ci_done,function-top)
+
+ci-function-tile:
+	@signoff run signoff/omu_tile.toml -j $(CI_FUNCTION_CORES) --only $(CI_FUNCTION_CHECKS) \
+		--out build/signoff/ci-omu_tile $(call ci_log,function-tile)
+	@$(call ci_done,function-tile)
 
 # FLOW
 ci-synth-tile: $(TILE_BUILD)/synth/synth.v
@@ -69,6 +90,10 @@ ci-synth-top: $(TOP_BUILD)/synth/synth.v
 
 ci-place-tile: $(TILE_BUILD)/place.odb ci-synth-tile
 	@$(call ci_done,place-tile,synth-tile)
+
+# The top's early run reads these views, as it does in a local build.
+ci-views-tile: $(TILE_VIEWS) ci-place-tile
+	@$(call ci_done,views-tile,place-tile)
 
 ci-gate-tile: gate-tile ci-place-tile
 	@$(call ci_done,gate-tile,place-tile)
@@ -88,10 +113,10 @@ ci-early-tile: ci-place-tile
 		--out build/signoff/ci-early-omu_tile $(call ci_log,early-tile,place-tile)
 	@$(call ci_done,early-tile,place-tile)
 
-ci-early-top: ci-synth-top
+ci-early-top: ci-synth-top ci-views-tile
 	@signoff run signoff/omu.toml -j $(CI_EARLY_CORES) --early $(TOP_BUILD)/synth/synth.v \
-		--out build/signoff/ci-early-omu $(call ci_log,early-top,synth-top)
-	@$(call ci_done,early-top,synth-top)
+		--out build/signoff/ci-early-omu $(call ci_log,early-top,synth-top views-tile)
+	@$(call ci_done,early-top,synth-top views-tile)
 
 # PLACED TILE GATE
 # Stops on an unconstrained endpoint, a constraint that matches nothing, an

@@ -38,9 +38,10 @@ set_false_path -hold -from [get_ports presetn]
 set_case_analysis 0 [get_ports scan_en]
 # The test mode pin is low in the functional mode.
 set_case_analysis 0 [get_ports test_mode]
-# Every scan output is its chain ANDed with test_mode, so it stays low in this
-# mode. The tiles' timing views still carry the arcs, which shift needs.
-set_false_path -to [get_ports scan_out*]
+# Each tile gates its scan outputs with test_mode, and ties them low before
+# scan insertion, so they stay low in this mode. Their timing views keep the
+# arcs that shift needs, so the constant is declared at the tile pins.
+set_case_analysis 0 [get_pins u_tile*/scan_out*]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
