@@ -13,7 +13,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 TILE_VIEWS := $(TILE_BUILD)/views/omu_tile.lef $(foreach corner,ss tt ff,$(TILE_BUILD)/views/omu_tile_$(corner).lib)
 STREAM := python3 flow/lib/stream_gds.py
 
-.PHONY: synth floorplan place cts route eco views gds pictures ir-maps signoff hotspot-power check-floorplan check-clock-taps scan-check clean FORCE
+.PHONY: synth floorplan place cts route eco trim views gds pictures ir-maps signoff hotspot-power check-floorplan check-clock-taps scan-check clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(TILE_BUILD)/synth/synth.v $(TOP_BUILD)/synth/synth.v
@@ -22,6 +22,7 @@ place: $(TILE_BUILD)/place.odb $(TOP_BUILD)/place.odb
 cts: $(TILE_BUILD)/cts.odb $(TOP_BUILD)/cts.odb
 route: $(TILE_BUILD)/route.odb $(TOP_BUILD)/route.odb
 eco: $(TOP_BUILD)/close.odb
+trim: $(TOP_BUILD)/final.def
 views: $(TILE_VIEWS) $(TOP_BUILD)/views/omu.lef
 gds: $(TILE_BUILD)/omu_tile.gds $(TOP_BUILD)/omu.gds
 
@@ -91,11 +92,18 @@ $(eval $(call content_stamp,$(TOP_BUILD)/close.sha256,$(TOP_CLOSE_INPUTS)))
 $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.sha256
 	$(call layout,flow/omu/$*.tcl,$(TOP_BUILD),$(TOP_BUILD)/$*.log)
 
-# The ECO on the routed database, then a closing route of the violations that
-# it left, whose DEF is the top's final layout.
+# The ECO on the routed database, a closing route of the violations that it
+# left, then the tap trim, which measures each trunk cell's other flavour on
+# the sign-off extraction at SS, TT and FF, one corner a session, takes the
+# swaps that keep the taps closest at all three and writes the top's final
+# DEF. OpenROAD runs the trim: see flow/omu/trim.tcl.
 $(TOP_BUILD)/close.def: $(TOP_BUILD)/close.odb
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/close.def
-	cp $< $@
+TOP_TRIM_INPUTS := $(TOP_BUILD)/close.def $(TOP_SETUP) flow/omu/trim.tcl flow/omu/trim_choose.py flow/omu/trim_write.tcl
+$(eval $(call content_stamp,$(TOP_BUILD)/trim.sha256,$(TOP_TRIM_INPUTS)))
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/trim.sha256
+	$(foreach corner,SS TT FF,CORNER=$(corner) BUILD=$(TOP_BUILD) openroad -no_splash -exit flow/omu/trim.tcl > $(TOP_BUILD)/trim_$(corner).log 2>&1 &&) true
+	python3 flow/omu/trim_choose.py $(TOP_BUILD) SS TT FF > $(TOP_BUILD)/trim.log
+	BUILD=$(TOP_BUILD) openroad -no_splash -exit flow/omu/trim_write.tcl > $(TOP_BUILD)/trim_write.log 2>&1
 
 $(TOP_BUILD)/omu.gds: $(TOP_BUILD)/final.def $(TILE_BUILD)/views/omu_tile.lef $(TILE_BUILD)/omu_tile.gds flow/lib/stream_gds.py
 	$(STREAM) omu $< $@ $(TILE_BUILD)/views/omu_tile.lef $(TILE_BUILD)/omu_tile.gds > $(TOP_BUILD)/stream.log 2>&1

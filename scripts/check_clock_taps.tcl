@@ -18,9 +18,9 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file mkdir build/omu/taps
-write_spef build/omu/taps/$corner.spef
-read_spef build/omu/taps/$corner.spef
+file mkdir build/checks/taps
+write_spef build/checks/taps/$corner.spef
+read_spef build/checks/taps/$corner.spef
 
 # TAP SPREAD
 # Arrival of the clock at the output of each column tap and north tap on the
