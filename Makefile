@@ -137,13 +137,6 @@ doc/omu_tile.png: $(TILE_BUILD)/route.def scripts/layout_picture.tcl
 doc/omu.png: $(TOP_BUILD)/final.def $(TILE_VIEWS) scripts/layout_picture.tcl
 	LEVEL=omu DEF=$< WIDTH=960 OUT=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-# IR maps of each rail, from the last sign-off run of each level and the
-# top's hot-spot run.
-ir-maps:
-	python3 scripts/ir_map.py build/signoff/omu_tile/ir doc/omu_tile
-	python3 scripts/ir_map.py build/signoff/omu/ir doc/omu
-	python3 scripts/ir_map.py build/signoff/omu-hotspot/ir doc/omu_hotspot
-
 # SIGN-OFF
 # The tile first: the top's run needs the tile's run on the same GDS. Both
 # levels and the own checks run even where one fails, and the target fails
@@ -172,3 +165,4 @@ clean:
 FORCE:
 
 include ci.mk
+include handoff.mk

@@ -1,0 +1,534 @@
+Wellfleet-OMU integration notes
+===============================
+
+Wellfleet-OMU is delivered as one hard macro, ``omu``, of 741.96 x 185.49 um
+in ASAP7. It holds eight copies of the hardened tile ``omu_tile`` in one row
+between a south band, where the hit ports enter, and a north band, where the
+fill, result and call ports leave. The core runs on ``clk`` at 1.0 GHz, and
+the settings are reached over APB4 on ``pclk`` at 100 MHz, asynchronous to
+``clk``. The chip needs only the top's views. The tile's views are handed
+off as well, for flat analysis and because the top's netlist instantiates
+the tile.
+
+The views are those of the signed-off layouts, tile run 4 and top run 3
+(``runs/README.rst``). Every figure below names the run it comes from.
+"Hand-off models" are the Liberty files that ``make handoff`` writes from
+top run 3's layout.
+
+Views
+-----
+
+``make handoff`` writes the views of each level into
+``build/handoff/omu_tile`` and ``build/handoff/omu``, with a
+``SHA256SUMS`` file in each. It first checks that the level's sign-off run
+passed on the very layout that it hands off, and stops otherwise, because
+the parasitics and activity are that run's. It does not run sign-off itself.
+The tools that write each view are listed in ``tools/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files (``omu`` shown, ``omu_tile`` alike)
+     - made from
+   * - layout
+     - ``omu.gds``
+     - the final DEF merged with the kit's cells and, at the top, the tile's
+       GDS in all eight copies
+   * - abstract
+     - ``omu.lef``
+     - the final DEF, with every layer that the block uses as an obstruction
+       over the whole outline and the block's own grid as supply pins
+   * - timing models
+     - ``omu_ss.lib``, ``omu_tt.lib``, ``omu_ff.lib``
+     - one corner a session, the top's from its final DEF with the sign-off
+       extraction and the tile's model of that corner, the tile's from the
+       router's extraction of the routed tile
+   * - netlists
+     - ``omu.v``, ``omu.pg.v``
+     - the final DEF, ``omu.v`` without supply pins, taps, fill or decap,
+       and ``omu.pg.v`` with every cell and its ``VDD`` and ``VSS``, for LVS
+   * - parasitics
+     - ``omu_ss.spef``, ``omu_tt.spef``, ``omu_ff.spef``
+     - the sign-off extraction of each corner
+   * - constraints
+     - ``omu.func.sdc``, ``omu.shift.sdc``
+     - see below
+   * - activity
+     - ``activity/omu.virus.tcl``, ``activity/omu.hotspot.tcl``
+     - the sign-off power runs (see Power)
+   * - IR maps
+     - ``ir/omu_virus_VDD.png`` and the same for ``VSS`` and ``hotspot``
+     - the sign-off IR runs, as in ``doc/``
+
+The SDC files are not the project's constraints, which source a sign-off
+helper to count every port budget from the mean clock arrival of the
+registers. They are written by ``write_sdc`` from a timing session of the
+final layout with all three corners and the sign-off extraction loaded, so
+each budget is written against one register's clock pin, the one whose
+arrival lies nearest the mean at every corner. That pin is
+``g_column[6].u_lane_select.rotation_q[6]$_DFF_P_/CLK`` for ``clk`` and
+``u_apb.wdata_q[12]$_DFF_P_/CLK`` for ``pclk`` at the top, and
+``u_misses.g_entry[5].record[28]$_DFF_P_/CLK`` in the tile. Sign-off picks
+the pin at each corner alone, so its pins differ slightly. The files keep the
+driving cells and loads of the project's constraints.
+
+Each view is read back once by the tool that will consume it, and the target
+fails if any read fails. KLayout reads the GDS, checks its top cell, compares
+its extent with the LEF's outline and, at the top, counts the eight tile
+copies. A fresh OpenROAD session with the ASAP7 platform reads the LEF and the
+Liberty of each corner, and the pins of both must agree. Further sessions link
+each netlist against the platform (and the tile's handed-off views at the
+top), read each corner's SPEF, which must annotate every driver that has a
+load, read both SDC files and source both activity files, which must name at
+least 95% of the pins and ports. A tile Liberty cut short at 1 MB stops the
+target with ``STA-1866`` (unterminated string constant), which is how the
+check was shown to fail.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - top outline
+     - 741.96 x 185.49 um, origin at the lower left corner
+     - top 3
+   * - tile outline
+     - 61.128 x 120.15 um
+     - tile 4
+   * - tile placement
+     - ``u_tile<i>`` at (92.448 + 70.848 i, 38.34) um, orientation N,
+       ``u_tile0`` west
+     - top 3
+   * - routing layers
+     - top M1 to M7 for signals and M8 and M9 for supplies, tile M1 to M6
+     - top 3, tile 4
+   * - obstructions
+     - the top's LEF blocks M1 to M9 over the whole outline, so no chip wire
+       crosses the block
+     - top 3
+
+The top's pins sit on three edges and nothing is on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layers
+     - ports
+     - position (um)
+   * - south
+     - M5, M7
+     - ``hit_valid``, ``hit_ready``, ``hit_data``, lane ``i`` below
+       ``u_tile<i>`` (table below)
+     - x 148.2 to 593.7
+   * - south
+     - M5
+     - ``clk``
+     - x 369.036
+   * - south
+     - M5
+     - ``rst_n``
+     - x 372.972
+   * - north
+     - M5, M7
+     - ``fill_req_*``, ``fill_rsp_*``, ``res_*``, ``call_*``
+     - x 296.1 to 404.5
+   * - west
+     - M4
+     - ``pclk``
+     - y 173.292
+   * - west
+     - M6
+     - ``presetn``
+     - y 170.256
+   * - west
+     - M4, M6
+     - ``apb_*``
+     - y 169.7 to 183.2, except the unread ``apb_penable`` and
+       ``apb_pprot`` at y 2.5 to 2.7
+   * - west
+     - M4
+     - ``test_mode``, ``scan_en``
+     - y 37.452, y 103.788
+   * - west
+     - M4, M6
+     - ``scan_in``, ``scan_out``
+     - y 2.2 to 39.2, y 88.3 to 97.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - hit lane
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - x span (um)
+     - 148.2-153.5
+     - 219.1-224.4
+     - 287.2-295.2
+     - 332.7-366.1
+     - 375.9-396.2
+     - 446.7-454.3
+     - 517.6-522.9
+     - 588.4-593.7
+
+Inside the top, the tile's lane, credit, reset, clock and test pins lie on
+its south edge and its fill, result, call, configuration and status pins on
+its north edge, all on M3 and M5. Its clock pin is on M3 at x 31.04 um of
+the tile.
+
+Power
+-----
+
+Both levels have one supply, ``VDD``, and one ground, ``VSS``. The supply is
+0.63 V at SS, 0.70 V at TT and 0.77 V at FF, and drop is stated against
+0.70 V.
+
+The grid of the top has M1 and M2 rails and M5 and M6 straps in the bands
+and ends, as in the tile, and M7 straps that land on every M6 strap they
+cross, the tiles' M6 supply pins included. M8 runs east-west and M9
+north-south, each with straps 1.6 um wide, one ``VDD`` and one ``VSS`` in
+every 10 um, 5 um apart. The top's LEF gives its whole grid as the supply
+pins, and the chip connects to its M9 straps. The tile's supply pins are its
+M6 straps, 28 pin shapes a net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bumps
+     - figure
+   * - pattern
+     - ``VDD`` and ``VSS`` alternate on a square 50 um grid centred on the die
+   * - count
+     - 15 columns by 4 rows, 30 ``VDD`` and 30 ``VSS``
+   * - first bump
+     - ``VDD`` at (20.98, 17.745) um, and a bump is ``VDD`` where its column
+       and row numbers add up to an even number
+   * - pad
+     - 20 um, landing on the two M9 straps of its own net beneath it
+
+The IR requirement is 3% from bump to cell at 1.25 times the power-virus
+power. Static drop is linear in current, so that is 2.4% at the virus power,
+which is what sign-off measures. The top takes 2.1%, from the bumps to the
+tile pins and band cells, and the tile 0.3%, from its pins to its rails. The
+tile's share is small because its grid can be made dense, while the bump
+pitch fixes the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - power
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - limit
+   * - tile 4, virus
+     - 4.73 mW
+     - 0.523 mV (0.075%)
+     - 0.567 mV (0.081%)
+     - 0.3%
+   * - tile hot spot, west window
+     - 8.15 mW
+     - 0.598 mV (0.085%)
+     - 0.579 mV (0.083%)
+     - 0.3%
+   * - top 3, virus, tiles at their run's power
+     - 62.5 mW
+     - 5.52 mV (0.79%)
+     - 9.16 mV (1.31%)
+     - 2.1%
+   * - top hot spot, every tile at 8.15 mW, top 2's layout
+     - 92.87 mW
+     - 6.73 mV (0.96%)
+     - 12.11 mV (1.73%)
+     - 2.1%
+
+Sign-off holds every bump at the nominal supply as an ideal source. The drop
+in the package and in the chip's own grid up to the bumps is therefore
+outside these figures and must come from the chip's budget. At the virus
+power each rail carries 89 mA (top 3), 3.0 mA a bump on average, and 112 mA
+at 1.25 times that power. In the hot-spot window it carries 133 mA, 4.4 mA a
+bump on average. The
+block's own drop, top and tile added, is at most 1.39% at the virus power
+and 1.74% at 1.25 times it, so 1.26% (8.8 mV) of the 3% is left over at the
+block. The maps are ``doc/omu_VDD.png``, ``doc/omu_VSS.png``,
+``doc/omu_hotspot_*.png``, ``doc/omu_tile_*.png`` and
+``doc/omu_tile_hotspot_*.png`` (``make ir-maps``).
+
+The activity files are the ones that sign-off's power analysis sourced, in
+the same Tcl form, behind comment lines with the run, window, power and drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bench run
+     - window (ns)
+     - layout
+   * - ``omu.virus.tcl``
+     - ``test=workload``
+     - 0 to 1893.37, the whole run
+     - top 3
+   * - ``omu.hotspot.tcl``
+     - ``test=hotspot``
+     - 349.5 to 749.5, west window
+     - top 2, naming 216,811 of top 3's 216,815 pins and ports
+   * - ``omu_tile.virus.tcl``
+     - ``test=workload``, ``u_tile0``
+     - 0 to 1893.37, the whole run
+     - tile 4
+   * - ``omu_tile.hotspot.tcl``
+     - ``test=hotspot``, ``u_tile0``
+     - 349.5 to 749.5, west window
+     - tile 4
+
+Clock
+-----
+
+``clk`` enters on M5 at the centre of the south edge. A balanced tree runs
+east and west in the south band to one tap for each tile column and one at
+the north centre, and each column tap drives its tile's clock pin and the
+band registers of that column. ``pclk`` enters on M4 on the west edge and
+has a small tree in the west end.
+
+The chip tree should balance the ``clk`` pin to the mean insertion of the
+top's registers, because every port budget counts from that mean. The
+hand-off models give the insertion from the pin with no driver in front of
+it. The spread runs from the earliest top register to the latest tile flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean, top registers (ps)
+     - ``clk`` spread (ps)
+     - ``pclk`` mean (ps)
+     - ``pclk`` spread (ps)
+   * - SS
+     - 386.5
+     - 355.7 to 478.9
+     - 232.1
+     - 222.4 to 239.4
+   * - TT
+     - 292.7
+     - 264.5 to 380.8
+     - 178.4
+     - 171.6 to 183.8
+   * - FF
+     - 240.4
+     - 208.8 to 326.0
+     - 148.0
+     - 143.0 to 152.6
+
+Sign-off drives the pin from a ``BUFx2_ASAP7_75t_L`` and measures 419.3,
+313.7 and 254.4 ps for ``clk`` at SS, TT and FF (top 3), about 33 ps more at
+SS. Within the top, the registers' skew is 108.9 ps at SS and the port
+registers lie at most 42.6 ps from their mean (top 3). With the same driver,
+the tile's own insertion is 256.0, 188.6 and 149.6 ps from its pin, with
+13.5 ps of skew (tile 4).
+
+``pclk`` is asynchronous to ``clk``. Each signal that crosses is either
+synchronised by two flops or held stable under a four-phase handshake, and
+the crossings are bounded to 1 ns of data delay with no hold check. The chip
+must not time ``clk`` against ``pclk`` beyond that bound.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - assertion
+     - release
+   * - ``rst_n``
+     - ``clk``
+     - asynchronous, with ``hit_ready``, ``fill_rsp_ready`` and every valid
+       output low from the next cycle
+     - through ``u_reset_tree.u_sync`` and a balanced register tree, with
+       ``hit_ready`` high seven cycles after ``rst_n`` rises
+   * - ``presetn``
+     - ``pclk``
+     - asynchronous, with the APB slave back to idle and the settings and
+       traffic of the ``clk`` domain untouched
+     - through ``u_apb.u_preset_sync``
+
+Both resets are active low and are bounded to 1 ns from the pin with no hold
+check. Neither order nor overlap is required, and each may come at any time.
+While the core is in reset, and for up to three ``pclk`` cycles after, an APB
+access ends at once with ``apb_pslverr``, so software should wait that long
+after releasing ``rst_n`` before it writes settings. The L1 must share the
+core reset, since outstanding fills are cancelled by it. In shift mode the
+tester holds both resets inactive.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are held low in functional operation and both
+high in shift. The design is full scan with 38 chains. No chain mixes clocks
+or levels, and each shifts at 100 MHz. ASAP7's scan flop has only an
+inverted output, so a chain of odd length inverts the shifted stream.
+``scan_out`` is its chain ANDed with ``test_mode``, so it is low in
+functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - chain
+     - shift clock
+     - length
+   * - ``scan_in[4t+c]``, ``scan_out[4t+c]``, t = 0 to 7
+     - chain ``c`` of ``u_tile<t>``, c = 0, 1, 2, 3
+     - ``clk``
+     - 1591, 1591, 1591, 1592 (tile 4)
+   * - ``scan_in[36:32]``, ``scan_out[36:32]``
+     - top chains 32 to 36
+     - ``clk``
+     - 1618, 1618, 1619, 1618, 1619 (top 3)
+   * - ``scan_in[37]``, ``scan_out[37]``
+     - top chain 37
+     - ``pclk``
+     - 87 (top 3)
+
+Four flops are on no chain. They are the two stages of each reset
+synchroniser (``u_reset_tree.u_sync.stage1`` and ``stage2`` on ``clk``,
+``u_apb.u_preset_sync.stage1`` and ``stage2`` on ``pclk``), which keep
+their asynchronous clear because no ASAP7 scan flop has one, and whose first
+stage must not end a chain. Every tile flop is on a chain.
+
+Port budgets
+------------
+
+Each budget is the share of the period that lies outside the block, counted
+from the mean clock arrival of the top's registers. Minimum delays are 0 and
+every input is driven by a ``BUFx2_ASAP7_75t_L``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func`` (1 ns, APB 10 ns)
+     - ``shift`` (10 ns)
+     - load
+   * - ``hit_valid`` and ``hit_data`` in, ``hit_ready`` out
+     - ``clk``
+     - 400 ps
+     - 2 ns
+     - 4 fF (6 fF in shift)
+   * - ``fill_req_*`` and ``fill_rsp_ready`` out, ``fill_req_ready`` and
+       ``fill_rsp_*`` in
+     - ``clk``
+     - 500 ps
+     - 2 ns
+     - 8 fF
+   * - ``res_valid``, ``res_data``, ``call_valid`` and ``call_data`` out,
+       ``res_ready`` and ``call_ready`` in
+     - ``clk``
+     - 450 ps
+     - 2 ns
+     - 6 fF
+   * - ``apb_*``
+     - ``pclk``
+     - 5 ns
+     - 2 ns
+     - 6 fF
+   * - ``test_mode``, ``scan_en``, ``scan_in[36:0]``, ``scan_out[36:0]``
+     - ``clk``
+     - 300 ps
+     - 2 ns
+     - 6 fF
+   * - ``scan_in[37]``, ``scan_out[37]``
+     - ``pclk``
+     - 3 ns
+     - 2 ns
+     - 6 fF
+   * - ``rst_n``, ``presetn``
+     - none
+     - 1 ns from the pin, no hold check
+     - 1 ns
+     -
+
+In the functional mode the scan outputs are false paths, and ``scan_en`` and
+``test_mode`` are held at 0. Inside the top, every tile port leaves 300 ps of
+the period to the top, except the fill return (``fill_valid``,
+``fill_last``, ``fill_slot``, ``fill_data``), which gets 450 ps outside the
+tile.
+
+Liberty corners
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - voltage
+     - temperature
+     - cells
+     - parasitics
+   * - SS
+     - 0.63 V
+     - 100 C
+     - ASAP7 LVT and SLVT, SS
+     - ``*_ss.spef``
+   * - TT
+     - 0.70 V
+     - 25 C
+     - ASAP7 LVT and SLVT, TT
+     - ``*_tt.spef``
+   * - FF
+     - 0.77 V
+     - 0 C
+     - ASAP7 LVT and SLVT, FF
+     - ``*_ff.spef``
+
+Sign-off times setup at SS with 5% on-chip variation, and hold at every
+corner. ASAP7 has one set of extraction rules, so the three SPEF files of a
+level hold the same extraction and the corners differ only in their cells.
+
+The models hold ``scan_en`` low, as the functional mode does, and leave
+``test_mode`` free, so ``scan_out`` keeps its arcs from ``test_mode`` and
+from its clock for the chip's shift mode. ``scan_en`` and ``test_mode`` have
+no setup arcs of their own, so shift-mode timing of the test pins should be
+done on the netlist. The following views are estimates:
+
+* The top's models leave out the path exceptions given with a ``-to``, which
+  are the 1 ns bounds of the crossings between ``clk`` and ``pclk``, so the
+  model may be tighter than the layout on those paths.
+* The tile's models come from the router's extraction of the routed tile,
+  not from sign-off's, which the top's models use.
+* The virus activity counts the whole workload run, reset and ramp
+  included, not only the bench's full-rate window of 429.5 to 1429.5 ns, so
+  the virus power is an average over the run.
+* The top's hot-spot figures are from top run 2's layout with every tile at
+  the 8.15 mW that one tile drew in its window, which overstates the four
+  east tiles. The two port buffers that top run 3 added are not in its
+  activity.
+
+Open items
+----------
+
+* Flat timing across the hierarchy misses setup by 13.4 ps at func SS on
+  three hit-port paths (top 3 with tile 4), because the band registers of
+  columns 2, 6 and 7 are clocked 93 ps before the mean of all registers. The
+  top's own sign-off, which counts from its own registers, passes.
+* The nine clock taps are 2.3 ps apart at SS but 26.8 ps at FF, and
+  ``u_tile1``'s clock pin is 30 ps behind its tap (top 3).
+* The top is being rebuilt to close both items. The hand-off must then be
+  made again, and ``make handoff`` refuses the old sign-off runs.
+* The top has not been run on the hot-spot window since run 2.
+* Per-bump currents are not extracted, so only the averages above are known.
+* The tile's hot-spot run is not part of ``make signoff``.
+  ``make tile-hotspot-power`` runs it into ``build/signoff/omu_tile-hotspot``.
