@@ -315,6 +315,7 @@ module omu_tb;
   bit          l1_reorder = 1'b0;
   int          l1_repeat_percent = 0;
   bit          l1_hold[TILES];
+  bit          block_hold[TILES][512];
   bit          beat_presenting = 1'b0;
   beat_t       beat_current;
   int          beat_fill = -1;
@@ -324,8 +325,14 @@ module omu_tb;
   int          forbidden_note[TILES][512];
   int          watch_request_cycle[TILES][512];
   int          fill_requests = 0;
+  bit          l1_old_beats = 1'b0;     // last beats of requests made before a core reset
   int          fill_latency_total = 0;
   int          fills_completed = 0;
+
+  function automatic bit fill_held_block(fill_t fill);
+    logic [39:0] offset = fill.address - sb.base;
+    return block_hold[fill.tag[4:2]][offset[14:6]];
+  endfunction
 
   function automatic void drive_fill_response();
     int eligible[$];
@@ -338,7 +345,7 @@ module omu_tb;
         beat_presenting = 1'b1;
       end else begin
         foreach (fills[i])
-          if (fills[i].ready_cycle <= cycle && !l1_hold[fills[i].tag[4:2]])
+          if (fills[i].ready_cycle <= cycle && !l1_hold[fills[i].tag[4:2]] && !fill_held_block(fills[i]))
             eligible.push_back(i);
         if (eligible.size() > 0) begin
           pick = l1_reorder ? eligible[rng.below(eligible.size())] : eligible[0];
@@ -394,6 +401,7 @@ module omu_tb;
 
   function automatic void take_fill_request(logic [39:0] address, logic [4:0] tag);
     fill_t request;
+    beat_t old_beat;
     int tile = int'(tag[4:2]);
     logic [39:0] offset = address - sb.base;
     int block = int'(offset[14:6]);
@@ -423,6 +431,21 @@ module omu_tb;
     request.repeat_first = rng.chance(l1_repeat_percent);
     request.request_cycle = cycle;
     fills.push_back(request);
+
+    // The last beat of a request made before the core reset for the same
+    // buffer slot comes between the new request and its first beat. Its data
+    // is the complement of the new block's first half, so a slot that takes it
+    // holds wrong states.
+    if (l1_old_beats)
+      foreach (prereset_fills[i])
+        if (prereset_fills[i].tag == tag) begin
+          old_beat.tag = tag;
+          old_beat.last = 1'b1;
+          old_beat.data = ~request.data[255:0];
+          stray_beats.push_back(old_beat);
+          prereset_fills.delete(i);
+          break;
+        end
   endfunction
 
   function automatic void queue_stray(int tile, int slot, bit last);
@@ -1543,6 +1566,7 @@ module omu_tb;
     int slot_late = 9;
     int ticket;
     int start;
+    int first_start;
     hit_t hit;
     warm_block(tile_ray, 0, block_opaque);
 
@@ -1602,6 +1626,57 @@ module omu_tb;
       request_close(r, 20, 1'b0, 0, start);
     end
     wait_idle(2000, "order, end marker after a full cycle of hits");
+
+    // records for tile 0 taken together on ports 2, 3 and 4, and the end
+    // marker of port 2's ray on port 5 one cycle later, at every phase of the
+    // rotating priority: when ports 3 and 4 win the cycle, the end marker must
+    // still wait for port 2's opaque hit
+    first_start = cycle + 3;
+    for (int phase = 0; phase < 8; phase++) begin
+      int slot_ray = 10 + phase;
+      int slot_other = 20 + phase;
+      logic generation_ray = next_generation(0, slot_ray);
+      logic generation_other = next_generation(0, slot_other);
+      int tickets[4];
+      start = first_start + 17 * phase;
+      while (cycle < start - 2)
+        @(posedge clk);
+      sb.expect_ray(0, slot_ray, 1, 0, 1'b1, "end marker one cycle behind a contested opaque hit");
+      tickets[0] = queue_record(2, state_hit(0, slot_ray, generation_ray, block_opaque, STATE_OPAQUE, 9), start);
+      tickets[1] = queue_record(3, state_hit(0, slot_other, generation_other, block_opaque, STATE_TRANSLUCENT, 5), start);
+      tickets[2] = queue_record(4, state_hit(0, slot_other, generation_other, block_opaque, STATE_TRANSLUCENT, 6), start);
+      tickets[3] = queue_record(5, end_record(0, slot_ray, generation_ray), start + 1);
+      request_close(0, slot_other, generation_other, 6, start + 2);
+      for (int i = 1; i < 4; i++)
+        expect_distance(tickets[0], tickets[i], i / 3, "order, contested end marker");
+    end
+    wait_idle(1000, "order, contested end marker");
+
+    // the same slots opened again beside a hit for another slot, at every
+    // priority phase, and two hits of the old generation one cycle later:
+    // they are stale whichever lane the opener took
+    first_start = cycle + 3;
+    for (int phase = 0; phase < 8; phase++) begin
+      int slot_ray = 10 + phase;
+      int slot_other = 20 + phase;
+      logic generation_old = sb.generation[0][slot_ray];
+      logic generation_ray = next_generation(0, slot_ray);
+      logic generation_other = next_generation(0, slot_other);
+      int tickets[4];
+      start = first_start + 17 * phase;
+      while (cycle < start - 2)
+        @(posedge clk);
+      sb.expect_ray(0, slot_ray, 0, 7, 1'b1, "new generation with old hits one cycle behind its opener");
+      tickets[0] = queue_record(0, state_hit(0, slot_ray, generation_ray, block_opaque, STATE_TRANSLUCENT, 7), start);
+      tickets[1] = queue_record(1, state_hit(0, slot_other, generation_other, block_opaque, STATE_TRANSLUCENT, 5), start);
+      tickets[2] = queue_record(2, state_hit(0, slot_ray, generation_old, block_opaque, STATE_OPAQUE, 8), start + 1);
+      tickets[3] = queue_record(3, state_hit(0, slot_ray, generation_old, block_opaque, STATE_TRANSLUCENT, 9), start + 1);
+      request_close(0, slot_ray, generation_ray, 4, start + 2);
+      request_close(0, slot_other, generation_other, 5, start + 2);
+      for (int i = 1; i < 4; i++)
+        expect_distance(tickets[0], tickets[i], i / 2, "order, old hits behind an opener");
+    end
+    wait_idle(1000, "order, old hits behind an opener");
     check_counters("order");
   endtask
 
@@ -1613,46 +1688,46 @@ module omu_tb;
   // Three fills held and a miss on a fourth block: 64 cycles later the tile
   // must stop taking records. The records offered meanwhile are hits of a ray
   // that an opaque hit has ended, which the tile drops without a lookup.
-  task automatic miss_starve_stop();
+  task automatic miss_starve_stop(int tile);
     int block_first = find_block(0, 40);
     int ticket;
     int start;
     int stop;
     logic generation_ended;
     logic generation;
-    warm_block(0, 19, block_first);
-    generation_ended = next_generation(0, 20);
-    sb.expect_ray(0, 20, 1, -1, 1'b0, "ray ended before a starved miss");
-    ticket = queue_record(0, state_hit(0, 20, generation_ended, block_first, STATE_OPAQUE, 1), 0);
+    warm_block(tile, 19, block_first);
+    generation_ended = next_generation(tile, 20);
+    sb.expect_ray(tile, 20, 1, -1, 1'b0, "ray ended before a starved miss");
+    ticket = queue_record(0, state_hit(tile, 20, generation_ended, block_first, STATE_OPAQUE, 1), 0);
     wait_accepted(ticket, 50, "miss, ending hit");
     wait_cycles(20);
-    l1_hold[0] = 1'b1;
+    l1_hold[tile] = 1'b1;
     for (int r = 0; r < 3; r++) begin
-      generation = next_generation(0, 21 + r);
-      void'(queue_record(2 + r, make_hit(0, 21 + r, generation, 9'(find_block(0, 60 + 10 * r)), -1, -1, 2), 0));
-      request_close(0, 21 + r, generation, 2 + r, 0);
+      generation = next_generation(tile, 21 + r);
+      void'(queue_record(2 + r, make_hit(tile, 21 + r, generation, 9'(find_block(0, 60 + 10 * r)), -1, -1, 2), 0));
+      request_close(tile, 21 + r, generation, 2 + r, 0);
     end
     wait_cycles(20);
     for (int i = 0; i < 150; i++) begin
-      void'(queue_record(0, state_hit(0, 20, generation_ended, block_first, STATE_OPAQUE, 1), 0));
-      void'(queue_record(1, state_hit(0, 20, generation_ended, block_first, STATE_OPAQUE, 1), 0));
+      void'(queue_record(0, state_hit(tile, 20, generation_ended, block_first, STATE_OPAQUE, 1), 0));
+      void'(queue_record(1, state_hit(tile, 20, generation_ended, block_first, STATE_OPAQUE, 1), 0));
     end
     wait_cycles(10);
-    generation = next_generation(0, 24);
-    ticket = queue_record(5, make_hit(0, 24, generation, 9'(find_block(0, 90)), -1, -1, 2), 0);
-    request_close(0, 24, generation, 5, 0);
+    generation = next_generation(tile, 24);
+    ticket = queue_record(5, make_hit(tile, 24, generation, 9'(find_block(0, 90)), -1, -1, 2), 0);
+    request_close(tile, 24, generation, 5, 0);
     wait_accepted(ticket, 50, "miss, starved miss");
     start = cycle;
     while ((cycle - last_take_cycle[0] < 4 || cycle - last_take_cycle[1] < 4) && cycle - start < 300)
       @(posedge clk);
     stop = (last_take_cycle[0] > last_take_cycle[1] ? last_take_cycle[0] : last_take_cycle[1]) + 1;
-    $display("INFO the starved tile stopped taking records %0d cycles after the miss", stop - accept_cycle[ticket]);
+    $display("INFO tile %0d stopped taking records %0d cycles after its starved miss", tile, stop - accept_cycle[ticket]);
     if (stop - accept_cycle[ticket] > STARVE_STOP_MAX || stop - accept_cycle[ticket] < 64)
-      report_error($sformatf("miss: the starved tile stopped taking records %0d cycles after the miss, expected 64 to %0d",
-                             stop - accept_cycle[ticket], STARVE_STOP_MAX));
+      report_error($sformatf("miss: starved tile %0d stopped taking records %0d cycles after the miss, expected 64 to %0d",
+                             tile, stop - accept_cycle[ticket], STARVE_STOP_MAX));
     wait_cycles(20);
-    l1_hold[0] = 1'b0;
-    request_close(0, 20, generation_ended, 6, 0);
+    l1_hold[tile] = 1'b0;
+    request_close(tile, 20, generation_ended, 6, 0);
     wait_idle(3000, "miss, starved tile");
   endtask
 
@@ -1790,7 +1865,8 @@ module omu_tb;
     stream_slots = RAYS_PER_TILE;
     request_close(0, 30, sb.generation[0][30], 6, cycle);
     wait_idle(3000, "miss, starvation");
-    miss_starve_stop();
+    for (int tile = 0; tile < TILES; tile++)
+      miss_starve_stop(tile);
 
     // random misses under fill pressure, with stray and repeated beats
     set_block_pools(7, 333);
@@ -1830,7 +1906,10 @@ module omu_tb;
     fork
       random_traffic_background(100000, 24, 3);
     join_none
-    wait_cycles(250);
+    wait_cycles(190);
+    foreach (l1_hold[t])
+      l1_hold[t] = 1'b1;
+    wait_cycles(60);
 
     // an access waiting for the core when the reset comes
     waiting_done = 1'b0;
@@ -1846,6 +1925,8 @@ module omu_tb;
     wait_cycles(1);
     clear_port_traffic();
     core_reset_clear();
+    foreach (l1_hold[t])
+      l1_hold[t] = 1'b0;
     wait (!apb_busy);
     if (!waiting_done)
       report_error("core_reset: the APB access waiting for the core did not complete");
@@ -1887,13 +1968,13 @@ module omu_tb;
 
     // beats of fills requested before the reset are stray
     strays = 0;
-    foreach (prereset_fills[i])
+    for (int i = prereset_fills.size() - 1; i >= 0; i--)
       if (prereset_fills[i].tag[4:2] != 3'(first_tile) && strays < 6) begin
         queue_stray(prereset_fills[i].tag[4:2], prereset_fills[i].tag[1:0], 1'b0);
         queue_stray(prereset_fills[i].tag[4:2], prereset_fills[i].tag[1:0], 1'b1);
+        prereset_fills.delete(i);
         strays += 2;
       end
-    prereset_fills.delete();
     wait_idle(2000, "core_reset, first ray");
 
     // settings are back at their reset values
@@ -1908,6 +1989,8 @@ module omu_tb;
     set_block_pools(4, 211);
     l1_latency_min = 2;
     l1_latency_max = 10;
+    $display("INFO core_reset: %0d requests from before the reset are left to send their last beat early", prereset_fills.size());
+    l1_old_beats = 1'b1;
     for (int t = 0; t < TILES; t++)
       for (int s = 0; s < RAYS_PER_TILE; s++) begin
         logic generation = next_generation(t, s);
@@ -1918,6 +2001,8 @@ module omu_tb;
         request_close(t, s, generation, int'(rng.below(PORTS)), 0);
       end
     wait_idle(4000, "core_reset, busy run");
+    l1_old_beats = 1'b0;
+    prereset_fills.delete();
     foreach (saved_generation[t, s])
       saved_generation[t][s] = sb.generation[t][s];
     core_reset_assert();
@@ -1937,15 +2022,109 @@ module omu_tb;
         request_close(t, s, saved_generation[t][s], int'(rng.below(PORTS)), 0);
       end
     wait_idle(4000, "core_reset, every slot after an idle reset");
+    check_counters("core_reset, every slot after an idle reset");
+
+    // a hit held in T3 keeps its buffer slot, on every tile
+    core_reset_assert();
+    wait_cycles(1);
+    core_reset_clear();
+    wait_cycles(30);
+    core_reset_release();
+    wait_ready_rise(200);
+    wait_apb_sees_core();
+    for (int t = 0; t < TILES / 2; t++)
+      fork
+        t3_slot_guard(t, 0, 1);
+        t3_slot_guard(t + TILES / 2, 4, 0);
+      join
+    wait_idle(2000, "core_reset, slot held from T3");
     check_counters("core_reset");
   endtask
 
+  // Straight after a core reset a tile takes its buffer slots in the order 0,
+  // 1, 2. Slots 0 and 2 wait for fills that the L1 holds and slot 1 holds
+  // block A. Three calls fill the stalled lane from the final merge outwards
+  // and a fourth waits in the tile, so the call of a fifth stops the back of
+  // the pipeline two records later, with a hit on A in T3 and a miss behind
+  // it waiting for a slot. Block N must not replace A under that hit.
+  task automatic t3_slot_guard(int tile, int first_port, int call_lane);
+    int block_a = find_block(1, 100 + 20 * tile);
+    int block_held[2] = '{find_block(0, 300 + 20 * tile), find_block(0, 310 + 20 * tile)};
+    int block_new = -1;
+    int start;
+    int tickets[3];
+    logic generation;
+    hit_t hit_a;
+    hit_t probe;
+
+    // slot 0 and slot 2 wait for held fills, slot 1 holds A
+    block_hold[tile][block_held[0]] = 1'b1;
+    block_hold[tile][block_held[1]] = 1'b1;
+    void'(queue_record(first_port, make_hit(tile, 10, next_generation(tile, 10), 9'(block_held[0]), -1, -1, 3), 0));
+    wait_cycles(10);
+    generation = next_generation(tile, 11);
+    void'(queue_record(first_port, state_hit(tile, 11, generation, block_a, STATE_TRANSLUCENT, 3), 0));
+    request_close(tile, 11, generation, first_port + 1, 0);
+    wait_cycles(60);
+    void'(queue_record(first_port, make_hit(tile, 12, next_generation(tile, 12), 9'(block_held[1]), -1, -1, 3), 0));
+    wait_cycles(10);
+
+    // the hit to be held in T3, and a block whose state under it is not A's
+    hit_a = state_hit(tile, 24, next_generation(tile, 24), block_a, STATE_TRANSLUCENT, 61);
+    for (int b = 0; b < 511 && block_new < 0; b++) begin
+      probe = hit_a;
+      probe.block = 9'((block_a + 1 + b) % 512);
+      if (hit_state(probe, sb.base) != STATE_TRANSLUCENT && probe.block != block_held[0] && probe.block != block_held[1])
+        block_new = int'(probe.block);
+    end
+    sb.expect_ray(tile, 24, 0, 61, 1'b1, "hit held in T3 while its slot is wanted");
+
+    // four calls on the stalled lane, each alone
+    call_policy[call_lane] = policy(1, 0, 0, 0, 0, 0);
+    for (int i = 0; i < 4; i++) begin
+      int slot = 14 + 2 * i - call_lane;
+      void'(queue_record(first_port + i % 2, state_hit(tile, slot, next_generation(tile, slot), block_a, STATE_UNKNOWN_OPAQUE, 5), 0));
+      wait_cycles(10);
+    end
+
+    // the fifth call, the miss on N and the hit on A, one a cycle
+    start = cycle + 2;
+    tickets[0] = queue_record(first_port, state_hit(tile, 22 - call_lane, next_generation(tile, 22 - call_lane), block_a,
+                                                    STATE_UNKNOWN_OPAQUE, 5), start);
+    tickets[1] = queue_record(first_port + 1, make_hit(tile, 26, next_generation(tile, 26), 9'(block_new), -1, STATE_TRANSLUCENT, 7),
+                              start + 1);
+    tickets[2] = queue_record(first_port + 2, hit_a, start + 2);
+    expect_distance(tickets[0], tickets[1], 1, "slot held from T3");
+    expect_distance(tickets[0], tickets[2], 2, "slot held from T3");
+    wait_cycles(60);
+
+    // release everything and end the rays
+    call_policy[call_lane] = policy(0, 100, 0, 0, 0, 0);
+    block_hold[tile][block_held[0]] = 1'b0;
+    block_hold[tile][block_held[1]] = 1'b0;
+    for (int slot = 0; slot < RAYS_PER_TILE; slot++)
+      if (sb.phase[tile][slot] == SLOT_OPEN)
+        request_close(tile, slot, sb.generation[tile][slot], first_port + 3, 0);
+  endtask
+
   // APB RESET
+  // The slave leaves presetn on the second pclk edge after it rises, so an
+  // access set up with the rise waits two cycles longer than on an idle bus.
+  task automatic check_release_waits(string what, int idle_waits, int expected);
+    $display("INFO apb_reset: %s set up as presetn rose took %0d wait states, %0d on an idle bus", what,
+             apb_last_waits, idle_waits);
+    if (apb_last_waits != expected)
+      report_error($sformatf("apb_reset: %s set up as presetn rose took %0d wait states, expected %0d", what,
+                             apb_last_waits, expected));
+  endtask
+
   task automatic test_apb_reset();
     logic [31:0] data;
     logic [31:0] read_data;
     bit error;
     bit done;
+    int idle_waits;
+    int release_waits;
     logic [39:0] base = 40'h0A_BCDE_F000;
     set_threshold(16'hFFF0);
     set_base(base);
@@ -1957,6 +2136,9 @@ module omu_tb;
       random_traffic_background(1500, 24, 2);
     join_none
     wait_cycles(200);
+    apb_read(REG_THRESHOLD, data);
+    idle_waits = apb_last_waits;
+    release_waits = idle_waits + (apb_first_delay < 2 ? 2 - apb_first_delay : 0);
 
     // presetn falls in the access phase of a THRESHOLD write
     fork
@@ -1975,6 +2157,7 @@ module omu_tb;
     apb_access(1'b0, REG_THRESHOLD, 32'd0, 4'h0, data, error, done, 1'b1);
     if (!done || error)
       report_error($sformatf("apb_reset: the first access after presetn completed %0d with pslverr %0d", done, error));
+    check_release_waits("THRESHOLD read", idle_waits, release_waits);
     if (done && !error) begin
       if (data !== 32'hFFF0 && data !== 32'hFFE0)
         report_error($sformatf("apb_reset: THRESHOLD reads %h, neither the old nor the new value", data));
@@ -1999,6 +2182,7 @@ module omu_tb;
     apb_access(1'b0, REG_ID, 32'd0, 4'h0, data, error, done, 1'b1);
     if (!done || error || data !== ID_VALUE)
       report_error($sformatf("apb_reset: ID read after presetn gave %h, pslverr %0d", data, error));
+    check_release_waits("ID read", idle_waits, release_waits);
     repeat (4) @(posedge pclk);
     #(pclk_period_ns * 0.37);
     presetn = 1'b0;
@@ -2195,6 +2379,21 @@ module omu_tb;
       else
         queue_after(ticket, (i + 3) % PORTS, state_hit(0, 14 + i % 4, generation, 20, STATE_TRANSLUCENT, 10));
       wait_idle(1000, "errors, hit after an opening end marker");
+    end
+
+    // the same end marker alone, then two hits of its ray together in the
+    // next cycle, so that one of them is the second record of its cycle
+    for (int i = 0; i < 2; i++) begin
+      int tickets[3];
+      int start = cycle + 3;
+      generation = next_generation(0, 18 + i);
+      sb.expect_ray(0, 18 + i, 0, 0, 1'b1, "opened by its end marker, two hits behind");
+      tickets[0] = queue_record(4 * i, end_record(0, 18 + i, generation), start);
+      tickets[1] = queue_record(4 * i + 1, state_hit(0, 18 + i, generation, 20, STATE_TRANSLUCENT, 10), start + 1);
+      tickets[2] = queue_record(4 * i + 2, state_hit(0, 18 + i, generation, 20, STATE_TRANSLUCENT, 12), start + 1);
+      expect_distance(tickets[0], tickets[1], 1, "errors, two hits after an opening end marker");
+      expect_distance(tickets[0], tickets[2], 1, "errors, two hits after an opening end marker");
+      wait_idle(1000, "errors, two hits after an opening end marker");
     end
     check_counters("errors, hits after opening end markers");
 
@@ -2415,6 +2614,8 @@ module omu_tb;
     end
     foreach (l1_hold[t])
       l1_hold[t] = 1'b0;
+    foreach (block_hold[t, b])
+      block_hold[t][b] = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       port_presenting[p] = 1'b0;
       stream_port_tile[p] = -1;
