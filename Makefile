@@ -138,15 +138,35 @@ doc/omu.png: $(TOP_BUILD)/final.def $(TILE_VIEWS) scripts/layout_picture.tcl
 	LEVEL=omu DEF=$< WIDTH=960 OUT=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
 # SIGN-OFF
-# The tile first: the top's run needs the tile's run on the same GDS. Both
-# levels and the own checks run even where one fails, and the target fails
-# at the end. The sign-off runs stay off the line that calls make, which
-# make -n would run.
-signoff: views gds
-	signoff run signoff/omu_tile.toml; echo $$? > build/signoff.status
-	signoff run signoff/omu.toml; echo $$? >> build/signoff.status
-	$(MAKE) -k scan-check check-clock-taps check-floorplan layout-checks bench-4state
-	! grep -qv '^0$$' build/signoff.status
+# The tile's run starts as soon as its GDS and views exist and goes on beside
+# the top's layout; the top's run follows both, since it reads the tile's run
+# on the same GDS. The own checks and both hot-spot runs come after, three at
+# a time. Every level and check runs even where one fails, and the target
+# fails at the end. SIGNOFF_FLAGS = --record writes the figures to
+# runs/signoff.csv. Threads: the layout 8, the tile's run 6, the top's 14.
+SIGNOFF_FLAGS ?=
+SIGNOFF_TILE_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 14
+.PHONY: signoff-runs
+signoff:
+	@mkdir -p build
+	-$(MAKE) -j 3 signoff-runs
+	-$(MAKE) -k -j 3 hotspot-power tile-hotspot-power scan-check check-clock-taps check-floorplan layout-checks bench-4state; \
+	    echo $$? > build/signoff.checks
+	cat build/signoff/omu_tile.status build/signoff/omu.status build/signoff.checks
+	! cat build/signoff/omu_tile.status build/signoff/omu.status build/signoff.checks | grep -qv '^0$$'
+
+signoff-runs: build/signoff/omu_tile.status build/signoff/omu.status
+
+# The sign-off runs stay off the line that calls make, which make -n would run.
+build/signoff/omu_tile.status: $(TILE_VIEWS) $(TILE_BUILD)/omu_tile.gds FORCE
+	@mkdir -p $(@D)
+	signoff run -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_FLAGS) signoff/omu_tile.toml > build/signoff_omu_tile.log 2>&1; echo $$? > $@
+	tail -n 3 build/signoff_omu_tile.log
+
+build/signoff/omu.status: build/signoff/omu_tile.status $(TOP_BUILD)/omu.gds $(TOP_BUILD)/views/omu.lef FORCE
+	signoff run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) signoff/omu.toml > build/signoff_omu.log 2>&1; echo $$? > $@
+	tail -n 3 build/signoff_omu.log
 
 # HOT SPOT
 # The top's power and IR on the bench's hot-spot west window, in which four
