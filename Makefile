@@ -140,31 +140,50 @@ doc/omu.png: $(TOP_BUILD)/final.def $(TILE_VIEWS) scripts/layout_picture.tcl
 # SIGN-OFF
 # The tile's run starts as soon as its GDS and views exist and goes on beside
 # the top's layout; the top's run follows both, since it reads the tile's run
-# on the same GDS. The own checks and both hot-spot runs come after, three at
-# a time. Every level and check runs even where one fails, and the target
-# fails at the end. SIGNOFF_FLAGS = --record writes the figures to
-# runs/signoff.csv. Threads: the layout 8, the tile's run 6, the top's 14.
+# on the same GDS. The two hot-spot runs go beside them, and the own checks
+# come after, three at a time. A level's run is redone only when the content
+# of one of its inputs changes or its last run failed. Every level and check
+# runs even where one fails, and the target fails at the end. SIGNOFF_FLAGS =
+# --record writes the figures to runs/signoff.csv. Threads: the layout 8, the
+# tile's run 6, the top's 11, each hot-spot run HOTSPOT_CORES (3).
 SIGNOFF_FLAGS ?=
 SIGNOFF_TILE_CORES ?= 6
-SIGNOFF_TOP_CORES ?= 14
+SIGNOFF_TOP_CORES ?= 11
 .PHONY: signoff-runs
 signoff:
-	@mkdir -p build
-	-$(MAKE) -j 3 signoff-runs
-	-$(MAKE) -k -j 3 hotspot-power tile-hotspot-power scan-check check-clock-taps check-floorplan layout-checks bench-4state; \
+	@mkdir -p build/signoff
+	@for level in omu_tile omu; do \
+	    grep -qx 0 build/signoff/$$level.status 2> /dev/null || rm -f build/signoff/$$level.status; \
+	done
+	-$(MAKE) -k -j 4 signoff-runs tile-hotspot-power hotspot-power; echo $$? > build/signoff.runs
+	-$(MAKE) -k -j 3 scan-check check-clock-taps check-floorplan layout-checks bench-4state; \
 	    echo $$? > build/signoff.checks
-	cat build/signoff/omu_tile.status build/signoff/omu.status build/signoff.checks
-	! cat build/signoff/omu_tile.status build/signoff/omu.status build/signoff.checks | grep -qv '^0$$'
+	cat build/signoff/omu_tile.status build/signoff/omu.status build/signoff.runs build/signoff.checks
+	! cat build/signoff/omu_tile.status build/signoff/omu.status build/signoff.runs build/signoff.checks | grep -qv '^0$$'
 
 signoff-runs: build/signoff/omu_tile.status build/signoff/omu.status
 
-# The sign-off runs stay off the line that calls make, which make -n would run.
-build/signoff/omu_tile.status: $(TILE_VIEWS) $(TILE_BUILD)/omu_tile.gds FORCE
+# What each level's run reads: its configuration, design, bench and models,
+# constraints, the built views, and the sign-off command's version.
+build/signoff/version.txt: FORCE
 	@mkdir -p $(@D)
+	@signoff --version > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+SIGNOFF_COMMON := build/signoff/version.txt $(RTL) $(sort $(wildcard tb/* models/*))
+SIGNOFF_TILE_INPUTS := $(SIGNOFF_COMMON) signoff/omu_tile.toml signoff/omu_tile.limits.toml designs/omu_tile.json \
+    $(wildcard constraints/omu_tile.*.sdc) $(TILE_BUILD)/synth/synth.v $(TILE_BUILD)/route.def $(TILE_BUILD)/omu_tile.gds $(TILE_VIEWS)
+SIGNOFF_TOP_INPUTS := $(SIGNOFF_COMMON) signoff/omu.toml signoff/omu.limits.toml designs/omu.json \
+    $(wildcard constraints/omu.*.sdc) $(TOP_BUILD)/synth/synth.v $(TOP_BUILD)/final.def $(TOP_BUILD)/omu.gds \
+    $(TILE_BUILD)/omu_tile.gds $(TILE_VIEWS) build/signoff/omu_tile.status
+$(eval $(call content_stamp,build/signoff/omu_tile.sha256,$(SIGNOFF_TILE_INPUTS)))
+$(eval $(call content_stamp,build/signoff/omu.sha256,$(SIGNOFF_TOP_INPUTS)))
+
+# The sign-off runs stay off the line that calls make, which make -n would run.
+build/signoff/omu_tile.status: build/signoff/omu_tile.sha256
 	signoff run -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_FLAGS) signoff/omu_tile.toml > build/signoff_omu_tile.log 2>&1; echo $$? > $@
 	tail -n 3 build/signoff_omu_tile.log
 
-build/signoff/omu.status: build/signoff/omu_tile.status $(TOP_BUILD)/omu.gds $(TOP_BUILD)/views/omu.lef FORCE
+build/signoff/omu.status: build/signoff/omu.sha256 $(TOP_BUILD)/views/omu.lef
 	signoff run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) signoff/omu.toml > build/signoff_omu.log 2>&1; echo $$? > $@
 	tail -n 3 build/signoff_omu.log
 
@@ -174,7 +193,7 @@ build/signoff/omu.status: build/signoff/omu_tile.status $(TOP_BUILD)/omu.gds $(T
 # copy adds the power that the tile drew in that window (runs/omu_tile-hotspot.rst),
 # a bound for the four tiles outside it. A partial run, in a folder of its own.
 HOTSPOT_TILE_MW := 8.15
-HOTSPOT_CORES ?= 4
+HOTSPOT_CORES ?= 3
 hotspot-power: gds
 	python3 scripts/hotspot_config.py signoff/omu.toml west omu_tile=$(HOTSPOT_TILE_MW) > build/omu_hotspot.toml
 	signoff run -j $(HOTSPOT_CORES) --only power,ir --out build/signoff/omu-hotspot build/omu_hotspot.toml

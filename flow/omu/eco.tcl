@@ -32,6 +32,73 @@ repair_timing -hold -hold_margin 2
 edits_finish $rules
 report_taps repaired
 
+# SLEW ON LONG NETS
+# repair_design on the extracted wires of the routed top found 68 slew
+# violations but inserted 4,649 buffers and resized 2,250 cells, and the
+# detailed route then stopped with 4,507 violations and setup at -10.2 ps
+# (top run 2), as it also buffers against crosstalk. Here only the long
+# nets are mended. On top run 4's first sign-off, four loads in the north
+# band missed the 320 ps slew limit at SS (worst 388.9 ps at load_slew8885/A,
+# at the end of a 156 um wire from a BUFx2); the extraction here reads them
+# some 6% slower, 414.6 ps. A larger driver alone took that one to 341.5 ps,
+# since most of it is the wire's own. So each net over 40 um whose slowest
+# load reads over SLEW_FLOOR gets a buffer halfway along, between its driver
+# and its slow loads, which it then drives, in up to two rounds.
+set slew_floor 290.0
+proc slow_loads {floor} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$wire getLength] < 40 * $units} continue
+        set slow {}
+        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+            if {$slew > $floor} {
+                lappend slow [get_full_name $pin]
+            }
+        }
+        if {[llength $slow] > 0} {
+            dict set found [$net getName] $slow
+        }
+    }
+    return $found
+}
+
+proc pin_location {name} {
+    set pin [sta::sta_to_db_pin [get_pins $name]]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$pin getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+    set slow [slow_loads $slew_floor]
+    puts "eco: round $round, [dict size $slow] nets with loads over $slew_floor ps of slew"
+    if {[dict size $slow] == 0} break
+    edits_begin
+    dict for {net pins} $slow {
+        set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            error "eco: net $net has [llength $driver] drivers"
+        }
+        lassign [pin_location [get_full_name $driver]] dx dy
+        set lx 0.0
+        set ly 0.0
+        foreach pin $pins {
+            lassign [pin_location $pin] x y
+            set lx [expr {$lx + $x / [llength $pins]}]
+            set ly [expr {$ly + $y / [llength $pins]}]
+        }
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] \
+            -location [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]] \
+            -buffer_name slew_eco -net_name slew_eco
+    }
+    edits_finish $rules
+}
+
 # HOLD AT THE PORT SLICES
 # The hit ports' minimum input delay counts from the register nearest the
 # mean clock arrival, whose early arrival lies some 75 ps before the late one
@@ -68,12 +135,6 @@ for {set round 1} {$round <= 2} {incr round} {
     edits_finish $rules
 }
 puts "eco: worst hold [format %.1f [worst_slack -min]] ps"
-
-# SLEW
-# No slew repair runs here. repair_design on the extracted wires of the routed
-# top found 68 slew violations but inserted 4,649 buffers and resized 2,250
-# cells, and the detailed route then stopped with 4,507 violations and setup
-# at -10.2 ps. Slew is judged by sign-off.
 
 # FILL
 set fillers {}
