@@ -103,8 +103,8 @@ for {set round 1} {$round <= 2} {incr round} {
 # The hit ports' minimum input delay counts from the register nearest the
 # mean clock arrival, whose early arrival lies some 75 ps before the late one
 # of the port-slice flops in the east band, so the shortest port paths there
-# need that much wire and cells. On top run 4's first layout the repair above
-# took back its only move (RSZ-9913, no room in the rows) and left 19 ends of
+# need that much wire and cells. On the layout of top trial 4d the repair above
+# took back its only move, finding no room in the rows, and left 19 ends of
 # column 7's port slice under its margin, the worst at -11.9 ps at SS. Each end
 # still under HOLD_FLOOR gets one buffer in front of its load pins, placed at
 # the first load, in up to two rounds; on that layout one round mended all
