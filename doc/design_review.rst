@@ -82,10 +82,10 @@ First review
      - serious
      - Balanced clock tree with branches of equal length and at most 10 ps
        between taps.
-     - ``make check-clock-taps`` (2.3 ps at SS on top run 3 after the tap
-       trim; 26.8 ps at FF by ``make check-clock-tree``, open) and the
-       sign-off ``clocks`` check (passes at both levels, top run 3: port
-       registers within 42.6 ps of their mean)
+     - ``make check-clock-taps`` (top run 5: 12 taps 2.5 ps apart at SS,
+       3.6 ps at FF, after a trim judged at SS, TT and FF) and the
+       sign-off ``clocks`` check (passes at both levels, top run 5: port
+       registers within 11.2 ps of their mean)
    * - R9
      - Read, same-ray select, add, saturation, compare and write-back of the
        ray table take about 1,060 ps at SS with margins.
@@ -187,9 +187,8 @@ Second reading
        worse of the two windows.
      - ``hotspot`` (two a cycle on every pinned tile); on the west window,
        the busier of the two (5.40 against 4.17 hits a cycle), tile IR 0.085%
-       and top IR 1.73% with every tile at its window power (top run 2's
-       layout, which differs from the signed-off run 3 by two port buffers
-       and five rerouted nets)
+       (tile run 5) and top IR 1.73% with every tile at its window power (top
+       run 5's final layout and grid), both within their shares
    * - S5
      - A 96-bit record leaves 9 bits for the block identifier, which can form
        no 40-bit fill address, and two blocks that share 9 bits share a tag.

@@ -130,3 +130,73 @@ blocks break, and area the placed cell area with the utilisation.
      - 0
      - 8,075 um2, 50.2%
      - ``omu-3.rst``
+   * - top 4a to 4c
+     - ``omu``
+     - routed trials of the new clock tree, no sign-off
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - taps 17.5 to 4.4 ps
+     - ``omu-4.rst``
+   * - top 4d
+     - ``omu``
+     - clean build to the final DEF, stopped before sign-off
+     - +44.0 (flow's estimate)
+     - 0
+     - -11.9 (flow's estimate, SS)
+     - 0
+     - 0 (router)
+     - not measured
+     - ``omu-4.rst``
+   * - tile 5
+     - ``omu_tile``
+     - clean build, sign-off PASS
+     - +64.4
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 4,658 um2, 67.5%
+     - ``omu_tile-5.rst``
+   * - top 4
+     - ``omu``
+     - clean build, sign-off FAIL (slew on four pins), stopped in DRC
+     - passed
+     - 0
+     - passed
+     - 0 edges short
+     - not run to the end
+     - not recorded
+     - ``omu-4.rst``
+   * - top 5
+     - ``omu``
+     - sign-off of the release layout, PASS
+     - +42.7
+     - 0
+     - +7.0 (FF)
+     - 0 edges short
+     - 0
+     - 8,043 um2, 50.1%
+     - ``omu-5.rst``
+   * - tile hot spot, final
+     - ``omu_tile``
+     - power and IR only, hot-spot window, tile 5's layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 8.15 mW, IR 0.085%
+     - ``omu_tile-hotspot.rst``
+   * - top hot spot, final
+     - ``omu``
+     - power and IR only, hot-spot window, top 5's layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 92.59 mW, IR 1.73%
+     - ``omu-hotspot.rst``

@@ -13,19 +13,19 @@ omu,bench_hotspot_west_end_ns,749.5
 omu,bench_hotspot_west_start_ns,349.5
 omu,bench_workload_end_ns,1429.5
 omu,bench_workload_start_ns,429.5
-omu,cell_area_um2,8075.37
+omu,cell_area_um2,8042.58
 omu,core_area_um2,133638
 omu,die_area_um2,137626
-omu,excepted_endpoints,860
+omu,excepted_endpoints,828
 omu,exceptions,21
-omu,hold_slack_ns,0.00923
+omu,hold_slack_ns,0.007016
 omu,max_delays_ns,1
 omu,period_ns,1
-omu,power_mw,62.5277
-omu,setup_slack_ns,0.014025
+omu,power_mw,62.1962
+omu,setup_slack_ns,0.042707
 omu,synth_cells,32727
 omu,timed_endpoints,41416
-omu,wire_length_um,1.11522e+06
+omu,wire_length_um,1.06969e+06
 omu_tile,bench_cycles,1893
 omu_tile,bench_fill_bus_busy_pct,97
 omu_tile,bench_fill_bus_busy_pct_hotspot_east,97.2

@@ -24,7 +24,7 @@ The top, with the tiles as black boxes, gave 29,872 cells against the plan's
 12,600 of them, and the plan did not count them. With 32 rays per tile the
 total is 8 x 21,469 + 29,872 = 201,624, within 0.3% of the 201,000 of the
 requirements, while 38 rays would bring the tile to 23,000 and the total to
-214,000. We kept 32, the planned value, so the tile is about 7% under its
+214,000. RAYS_PER_TILE stays at 32, the planned value, so the tile is about 7% under its
 estimate and the top about 76% over its own.
 
 After the crossbar's follower fix the current RTL gives 21,418 tile cells and
