@@ -116,10 +116,13 @@ All ran in the same ``make signoff``, after the level runs:
   netlists and parasitics): func SS setup +40.1 ps, hold +18.5 ps; func FF
   setup +242.9 ps, hold +8.7 ps; shift SS +257.9 / +18.5 ps; shift FF
   +577.9 / +8.7 ps.
-* ``make scan-check``: all 42 chains shift without an error, the 4 of the tile alone and the 38 of the top with the tiles' netlists inside.
-* ``make check-slvt``: 205 SLVT cells of 28,238 in the tile (0.7%), 6,121 of 58,110 at the top (10.5%), limit 25%.
+* ``make scan-check``: all 42 chains shift without an error, the 4 of the
+  tile alone and the 38 of the top with the tiles' netlists inside.
+* ``make check-slvt``: 205 SLVT cells of 28,238 in the tile (0.7%), 6,121
+  of 58,110 at the top (10.5%), limit 25%.
 * ``make check-floorplan``: every item passes (outline, channels of
-  9.72 um, pin edges, tile placement, 38 chains planned and stitched).
+  9.72 um, pin edges, tile placement, the top's 6 chains as planned and all
+  32 tile chains reaching their scan_out ports).
 * ``make bench-4state``: the reset run passes in four states.
 * ``make hotspot-power`` and ``make tile-hotspot-power``: see
   ``omu-hotspot.rst`` and ``omu_tile-hotspot.rst`` (top 1.73%, tile 0.085%).
