@@ -126,3 +126,18 @@ All ran in the same ``make signoff``, after the level runs:
 * ``make bench-4state``: the reset run passes in four states.
 * ``make hotspot-power`` and ``make tile-hotspot-power``: see
   ``omu-hotspot.rst`` and ``omu_tile-hotspot.rst`` (top 1.73%, tile 0.085%).
+
+Hand-off
+--------
+
+``make handoff`` ran once after that ``make signoff``, in the same build
+folder, in 11 minutes. It checked that both sign-off runs were made on the
+DEFs it hands off, wrote 18 files a level into ``build/handoff/omu_tile``
+and ``build/handoff/omu`` (225 and 774 MB) with their hashes in
+``SHA256SUMS``, and read every view back with no failure: the GDS of each
+level in KLayout (the top 741.96 x 185.49 um with 192 cell definitions and
+the tile's layout in all eight copies), the LEF and the three Liberty models in a fresh session with the
+platform, and the netlists linked against them with each corner's SPEF,
+both SDC files and both activity files. The top's models give a mean
+``clk`` insertion of 383.5, 292.4 and 240.6 ps at SS, TT and FF from the pin
+with no driver in front of it, and ``pclk`` 166.5, 127.5 and 105.5 ps.
