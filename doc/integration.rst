@@ -10,10 +10,10 @@ the settings are reached over APB4 on ``pclk`` at 100 MHz, asynchronous to
 off as well, for flat analysis and because the top's netlist instantiates
 the tile.
 
-The views are those of the signed-off layouts, tile run 4 and top run 3
-(``runs/README.rst``). Every figure below names the run it comes from.
-"Hand-off models" are the Liberty files that ``make handoff`` writes from
-top run 3's layout.
+The views are those of the signed-off layouts of release 1.0, tile run 5 and
+top run 5 (``runs/README.rst``). Every figure below names the run it comes
+from. "Hand-off models" are the Liberty files that ``make handoff`` writes
+from top run 5's layout.
 
 Views
 -----
@@ -67,8 +67,9 @@ registers. They are written by ``write_sdc`` from a timing session of the
 final layout with all three corners and the sign-off extraction loaded, so
 each budget is written against one register's clock pin, the one whose
 arrival lies nearest the mean at every corner. That pin is
-``g_column[6].u_lane_select.rotation_q[6]$_DFF_P_/CLK`` for ``clk`` and
-``u_apb.wdata_q[12]$_DFF_P_/CLK`` for ``pclk`` at the top, and
+``u_final_merge.g_side[0].g_lane[1].u_res_queue.entry[1][15]$_DFFE_PP_/CLK``
+for ``clk`` and ``u_apb.addr_q[7]$_DFF_P_/CLK`` for ``pclk`` at the top
+(top 5), and
 ``u_misses.g_entry[5].record[28]$_DFF_P_/CLK`` in the tile. Sign-off picks
 the pin at each corner alone, so its pins differ slightly. The files keep the
 driving cells and loads of the project's constraints.
@@ -96,21 +97,21 @@ Outline and pins
      - run
    * - top outline
      - 741.96 x 185.49 um, origin at the lower left corner
-     - top 3
+     - top 5
    * - tile outline
      - 61.128 x 120.15 um
-     - tile 4
+     - tile 5
    * - tile placement
      - ``u_tile<i>`` at (92.448 + 70.848 i, 38.34) um, orientation N,
        ``u_tile0`` west
-     - top 3
+     - top 5
    * - routing layers
      - top M1 to M7 for signals and M8 and M9 for supplies, tile M1 to M6
-     - top 3, tile 4
+     - top 5, tile 5
    * - obstructions
      - the top's LEF blocks M1 to M9 over the whole outline, so no chip wire
        crosses the block
-     - top 3
+     - top 5
 
 The top's pins sit on three edges and nothing is on the east edge.
 
@@ -232,7 +233,7 @@ pitch fixes the top's.
      - ``VDD`` drop
      - ``VSS`` drop
      - limit
-   * - tile 4, virus
+   * - tile 5, virus
      - 4.73 mW
      - 0.523 mV (0.075%)
      - 0.567 mV (0.081%)
@@ -242,26 +243,27 @@ pitch fixes the top's.
      - 0.598 mV (0.085%)
      - 0.579 mV (0.083%)
      - 0.3%
-   * - top 3, virus, tiles at their run's power
-     - 62.5 mW
-     - 5.52 mV (0.79%)
-     - 9.16 mV (1.31%)
+   * - top 5, virus, tiles at their run's power
+     - 62.2 mW
+     - 5.54 mV (0.79%)
+     - 8.81 mV (1.26%)
      - 2.1%
-   * - top hot spot, every tile at 8.15 mW, top 2's layout
-     - 92.87 mW
-     - 6.73 mV (0.96%)
-     - 12.11 mV (1.73%)
+   * - top hot spot, every tile at 8.15 mW, top 5's layout
+     - 92.59 mW
+     - 6.61 mV (0.94%)
+     - 12.10 mV (1.73%)
      - 2.1%
 
 Sign-off holds every bump at the nominal supply as an ideal source. The drop
 in the package and in the chip's own grid up to the bumps is therefore
 outside these figures and must come from the chip's budget. At the virus
-power each rail carries 89 mA (top 3), 3.0 mA a bump on average, and 112 mA
-at 1.25 times that power. In the hot-spot window it carries 133 mA, 4.4 mA a
-bump on average. The
-block's own drop, top and tile added, is at most 1.39% at the virus power
-and 1.74% at 1.25 times it, so 1.26% (8.8 mV) of the 3% is left over at the
-block. The maps are ``doc/omu_VDD.png``, ``doc/omu_VSS.png``,
+power each rail carries 89 mA (top 5), 3.0 mA a bump on average, and 111 mA
+at 1.25 times that power. In the hot-spot window it carries 132 mA, 4.4 mA a
+bump on average. The block's own drop, top and tile added, is at most 1.34%
+at the virus power and 1.68% at 1.25 times it, so 1.32% (9.2 mV) of the 3%
+is left over at the block; in the hot-spot window it is 1.81% and 2.27% at
+1.25 times, which leaves 0.73% (5.1 mV). The maps are ``doc/omu_VDD.png``,
+``doc/omu_VSS.png``,
 ``doc/omu_hotspot_*.png``, ``doc/omu_tile_*.png`` and
 ``doc/omu_tile_hotspot_*.png`` (``make ir-maps``).
 
@@ -278,64 +280,65 @@ the same Tcl form, behind comment lines with the run, window, power and drop.
    * - ``omu.virus.tcl``
      - ``test=workload``
      - 0 to 1893.37, the whole run
-     - top 3
+     - top 5
    * - ``omu.hotspot.tcl``
      - ``test=hotspot``
      - 349.5 to 749.5, west window
-     - top 2, naming 216,811 of top 3's 216,815 pins and ports
+     - top 5
    * - ``omu_tile.virus.tcl``
      - ``test=workload``, ``u_tile0``
      - 0 to 1893.37, the whole run
-     - tile 4
+     - tile 5
    * - ``omu_tile.hotspot.tcl``
      - ``test=hotspot``, ``u_tile0``
      - 349.5 to 749.5, west window
-     - tile 4
+     - tile 5
 
 Clock
 -----
 
-``clk`` enters on M5 at the centre of the south edge. A balanced tree runs
-east and west in the south band to one tap for each tile column and one at
-the north centre, and each column tap drives its tile's clock pin and the
-band registers of that column. ``pclk`` enters on M4 on the west edge and
-has a small tree in the west end.
+``clk`` enters on M5 at the centre of the south edge and feeds three roots
+side by side. Each root drives one arm of two tile pitches: two run east and
+west along the south band, the third runs up the middle channel and a short
+jog west to the north band. Behind each arm a second level and the taps
+follow, every tap behind the same four cells and the same wire lengths, on
+M6 and M7 with a spacing rule: eight column taps under the tiles' clock
+pins and four north taps. Each column tap drives its tile's clock pin and
+one band root and nothing else. The band registers hang below the band
+roots, each of which has a chain of LVT buffers that puts the mean of its
+registers at the tile's pin plus the insertion delay of the tile's own tree,
+so that the top's registers and the tiles' flops are clocked together.
+``pclk`` enters on M4 on the west edge and has a small tree in the west end.
 
 The chip tree should balance the ``clk`` pin to the mean insertion of the
 top's registers, because every port budget counts from that mean. The
 hand-off models give the insertion from the pin with no driver in front of
-it. The spread runs from the earliest top register to the latest tile flop.
+it (``make handoff``, top 5):
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - ``clk`` mean, top registers (ps)
-     - ``clk`` spread (ps)
      - ``pclk`` mean (ps)
-     - ``pclk`` spread (ps)
    * - SS
-     - 386.5
-     - 355.7 to 478.9
-     - 232.1
-     - 222.4 to 239.4
+     - 383.5
+     - 166.5
    * - TT
-     - 292.7
-     - 264.5 to 380.8
-     - 178.4
-     - 171.6 to 183.8
+     - 292.4
+     - 127.5
    * - FF
-     - 240.4
-     - 208.8 to 326.0
-     - 148.0
-     - 143.0 to 152.6
+     - 240.6
+     - 105.5
 
-Sign-off drives the pin from a ``BUFx2_ASAP7_75t_L`` and measures 419.3,
-313.7 and 254.4 ps for ``clk`` at SS, TT and FF (top 3), about 33 ps more at
-SS. Within the top, the registers' skew is 108.9 ps at SS and the port
-registers lie at most 42.6 ps from their mean (top 3). With the same driver,
-the tile's own insertion is 256.0, 188.6 and 149.6 ps from its pin, with
-13.5 ps of skew (tile 4).
+Sign-off drives the pin from a ``BUFx2_ASAP7_75t_L`` and measures 428.1,
+320.6 and 259.8 ps for ``clk`` at SS, TT and FF (top 5). Within the top, the
+registers' skew is 55.2 ps at SS and the port registers lie at most 11.2 ps
+from their mean (top 5). With the same driver, the tile's own insertion is
+256.0, 188.6 and 149.6 ps from its pin, with 13.5 ps of skew (tile 5). The
+twelve taps lie within 2.5, 3.2 and 3.6 ps of each other at SS, TT and
+FF, and the top's registers run 2.5 to 5.1 ps ahead of each tile's flops at
+SS (``make check-clock-tree``, top 5).
 
 ``pclk`` is asynchronous to ``clk``. Each signal that crosses is either
 synchronised by two flops or held stable under a four-phase handshake, and
@@ -392,15 +395,15 @@ functional operation.
    * - ``scan_in[4t+c]``, ``scan_out[4t+c]``, t = 0 to 7
      - chain ``c`` of ``u_tile<t>``, c = 0, 1, 2, 3
      - ``clk``
-     - 1591, 1591, 1591, 1592 (tile 4)
+     - 1591, 1591, 1591, 1592 (tile 5)
    * - ``scan_in[36:32]``, ``scan_out[36:32]``
      - top chains 32 to 36
      - ``clk``
-     - 1618, 1618, 1619, 1618, 1619 (top 3)
+     - 1618, 1618, 1619, 1618, 1619 (top 5)
    * - ``scan_in[37]``, ``scan_out[37]``
      - top chain 37
      - ``pclk``
-     - 87 (top 3)
+     - 87 (top 5)
 
 Four flops are on no chain. They are the two stages of each reset
 synchroniser (``u_reset_tree.u_sync.stage1`` and ``stage2`` on ``clk``,
@@ -461,8 +464,9 @@ every input is driven by a ``BUFx2_ASAP7_75t_L``.
      - 1 ns
      -
 
-In the functional mode the scan outputs are false paths, and ``scan_en`` and
-``test_mode`` are held at 0. Inside the top, every tile port leaves 300 ps of
+In the functional mode ``scan_en`` and ``test_mode`` are held at 0, and the
+scan outputs, each gated by ``test_mode``, are held at 0 with them (the
+tiles' ``scan_out`` pins by case analysis). Inside the top, every tile port leaves 300 ps of
 the period to the top, except the fill return (``fill_valid``,
 ``fill_last``, ``fill_slot``, ``fill_data``), which gets 450 ps outside the
 tile.
@@ -512,23 +516,17 @@ done on the netlist. The following views are estimates:
 * The virus activity counts the whole workload run, reset and ramp
   included, not only the bench's full-rate window of 429.5 to 1429.5 ns, so
   the virus power is an average over the run.
-* The top's hot-spot figures are from top run 2's layout with every tile at
-  the 8.15 mW that one tile drew in its window, which overstates the four
-  east tiles. The two port buffers that top run 3 added are not in its
-  activity.
+* The top's hot-spot figures count every tile at the 8.15 mW that one tile
+  drew in its window, which overstates the four east tiles.
 
 Open items
 ----------
 
-* Flat timing across the hierarchy misses setup by 13.4 ps at func SS on
-  three hit-port paths (top 3 with tile 4), because the band registers of
-  columns 2, 6 and 7 are clocked 93 ps before the mean of all registers. The
-  top's own sign-off, which counts from its own registers, passes.
-* The nine clock taps are 2.3 ps apart at SS but 26.8 ps at FF, and
-  ``u_tile1``'s clock pin is 30 ps behind its tap (top 3).
-* The top is being rebuilt to close both items. The hand-off must then be
-  made again, and ``make handoff`` refuses the old sign-off runs.
-* The top has not been run on the hot-spot window since run 2.
+* Nothing is pending at either level: both are signed off in release 1.0,
+  and the project's own checks (flat timing across the hierarchy, clock
+  taps and tree, scan shift, SLVT share, floorplan, four-state reset) pass
+  on the handed-off layouts.
 * Per-bump currents are not extracted, so only the averages above are known.
-* The tile's hot-spot run is not part of ``make signoff``.
-  ``make tile-hotspot-power`` runs it into ``build/signoff/omu_tile-hotspot``.
+* The clean build of release 1.0 ran in two parts (``runs/omu-5.rst``): the
+  tile and the top's stages up to routing come from one build at 6a140ae,
+  and the top's ECO onwards from 7bef6c4, whose other inputs are the same.
