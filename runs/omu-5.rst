@@ -52,7 +52,8 @@ hot-spot runs::
 
 The lock check is not applicable because the build ran in a copy of the
 project with no lock beside it; the run read the limits from
-``signoff/omu.limits.toml``.
+``signoff/omu.limits.toml``. In the project itself, with the lock beside it,
+``signoff run --only lock`` passes for both levels (2 of 2 items each).
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +142,10 @@ platform, and the netlists linked against them with each corner's SPEF,
 both SDC files and both activity files. The top's models give a mean
 ``clk`` insertion of 383.5, 292.4 and 240.6 ps at SS, TT and FF from the pin
 with no driver in front of it, and ``pclk`` 166.5, 127.5 and 105.5 ps.
+
+After the release
+-----------------
+
+The only later change to a flow input is a comment in ``flow/omu/eco.tcl``.
+The ECO stage, run again with it on run 5's routed database, wrote a DEF
+identical to run 5's byte for byte (the same SHA-256).

@@ -24,7 +24,8 @@ top's layout::
 
 The lock check is not applicable because the build ran in a copy of the
 project with no lock beside it; the limits it would compare are the ones
-that the run read from ``signoff/omu_tile.limits.toml``.
+that the run read from ``signoff/omu_tile.limits.toml``. In the project
+itself, with the lock beside it, ``signoff run --only lock`` passes.
 
 .. list-table::
    :header-rows: 1
