@@ -10,10 +10,12 @@ the settings are reached over APB4 on ``pclk`` at 100 MHz, asynchronous to
 off as well, for flat analysis and because the top's netlist instantiates
 the tile.
 
-The views are those of the signed-off layouts of release 1.0, tile run 5 and
-top run 5 (``runs/README.rst``). Every figure below names the run it comes
-from. "Hand-off models" are the Liberty files that ``make handoff`` writes
-from top run 5's layout.
+The views are those of the signed-off layouts of release 1.0, built by one
+clean ``make signoff`` and ``make handoff`` at commit 7e7f4af (tile run 6
+and top run 6, ``runs/release-1.0.rst``). Every figure below names the run
+it comes from; those named tile 5 and top 5 were repeated to the last digit
+by runs 6. "Hand-off models" are the Liberty files that ``make handoff``
+writes from the top's final layout.
 
 Views
 -----
@@ -41,9 +43,12 @@ The tools that write each view are listed in ``tools/README.rst``.
        over the whole outline and the block's own grid as supply pins
    * - timing models
      - ``omu_ss.lib``, ``omu_tt.lib``, ``omu_ff.lib``
-     - one corner a session, the top's from its final DEF with the sign-off
-       extraction and the tile's model of that corner, the tile's from the
-       router's extraction of the routed tile
+     - one corner a session, so that the fast model keeps its own delays,
+       the top's from its final DEF with the sign-off extraction and the
+       tile's model of that corner, the tile's from the router's extraction
+       of the routed tile; the smallest clock-to-output entry is 239.5 ps
+       at FF against 420.6 ps at SS at the top, 198.6 against 347.4 ps in
+       the tile (runs 6)
    * - netlists
      - ``omu.v``, ``omu.pg.v``
      - the final DEF, ``omu.v`` without supply pins, taps, fill or decap,
@@ -527,6 +532,3 @@ Open items
   taps and tree, scan shift, SLVT share, floorplan, four-state reset) pass
   on the handed-off layouts.
 * Per-bump currents are not extracted, so only the averages above are known.
-* The clean build of release 1.0 ran in two parts (``runs/omu-5.rst``): the
-  tile and the top's stages up to routing come from one build at 6a140ae,
-  and the top's ECO onwards from 7bef6c4, whose other inputs are the same.

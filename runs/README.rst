@@ -200,3 +200,33 @@ blocks break, and area the placed cell area with the utilisation.
      - not run
      - 92.59 mW, IR 1.73%
      - ``omu-hotspot.rst``
+   * - tile 6
+     - ``omu_tile``
+     - release build from an empty folder, sign-off PASS
+     - +64.4
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 4,658 um2, 67.5%
+     - ``release-1.0.rst``
+   * - top 6
+     - ``omu``
+     - release build from an empty folder, sign-off PASS
+     - +42.7
+     - 0
+     - +7.0 (FF)
+     - 0 edges short
+     - 0
+     - 8,043 um2, 50.1%
+     - ``release-1.0.rst``
+   * - tile and top hot spots, release
+     - both
+     - power and IR only, hot-spot window, runs 6's layouts
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - tile 8.15 mW, IR 0.085%; top 92.59 mW, IR 1.73%
+     - ``release-1.0.rst``

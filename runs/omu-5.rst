@@ -149,3 +149,7 @@ After the release
 The only later change to a flow input is a comment in ``flow/omu/eco.tcl``.
 The ECO stage, run again with it on run 5's routed database, wrote a DEF
 identical to run 5's byte for byte (the same SHA-256).
+
+The release build (``release-1.0.rst``) then ran ``make signoff`` and
+``make handoff`` once from an empty build folder at 7e7f4af: top run 6 gave
+every figure of this run again, to the last digit printed.

@@ -56,3 +56,7 @@ itself, with the lock beside it, ``signoff run --only lock`` passes.
 The three mutants that survive are the ones that ``tb/README.rst`` shows to
 be equivalent: 27 (buffer slot 3, which no record holds), 98 (the reset term
 of a call queue entry's gate) and 105 (the T1 opener flag).
+
+The release build (``release-1.0.rst``) rebuilt the tile from an empty build
+folder at 7e7f4af: tile run 6 gave every figure of this run again, to the
+last digit printed, with the survivor numbered 28 in place of 27.
