@@ -54,10 +54,15 @@ bench: $(SIM_BUILD)/verilator/omu_tb
 	exit $$status
 
 # Four-state reset run: no control output may be unknown once rst_n has risen.
+# $(call four_state,RTL,BENCH,LOG)
+define four_state
+$(BENCH_SIM) sim $(1) $(ICG_MODEL) $(2) --top omu_tb --timescale 1ns/1ps --seed $(BENCH_SEED) \
+  +test=xreset +period_ns=$(BENCH_PERIOD_NS) > $(3) 2>&1 || true
+@last=$$(grep -v '^- ' $(3) | tail -n 1); \
+echo "xreset (four-state): $$last"; \
+grep -h 'ERROR' $(3) | sort | uniq -c | head -n 20; \
+[ "$$last" = "BENCH PASS" ] && ! grep -q 'ERROR' $(3)
+endef
+
 bench-4state: $(ICG_MODEL)
-	$(BENCH_SIM) sim $(BENCH_RTL) $(ICG_MODEL) $(BENCH_FILES) --top omu_tb --timescale 1ns/1ps --seed $(BENCH_SEED) \
-	  +test=xreset +period_ns=$(BENCH_PERIOD_NS) > $(SIM_BUILD)/xreset_4state.log 2>&1 || true
-	@last=$$(grep -v '^- ' $(SIM_BUILD)/xreset_4state.log | tail -n 1); \
-	echo "xreset (four-state): $$last"; \
-	grep -h 'ERROR' $(SIM_BUILD)/xreset_4state.log | sort | uniq -c | head -n 20; \
-	[ "$$last" = "BENCH PASS" ] && ! grep -q 'ERROR' $(SIM_BUILD)/xreset_4state.log
+	$(call four_state,$(BENCH_RTL),$(BENCH_FILES),$(SIM_BUILD)/xreset_4state.log)
