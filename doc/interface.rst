@@ -15,6 +15,11 @@ This document is the reference for verification. Everything that is seen at
 the ports and in the registers is defined here, together with the cases where
 the order of events is left free.
 
+It describes revision 1.1. Revision 1.0 differs only in its registers: it has
+no ``CALL_COUNT``, so an access to 0x034 is one to an address not listed, and
+its ``ID`` reads 0x4F4D0100. The ports, their timing and everything else are
+the same in both.
+
 Ports
 -----
 
@@ -594,14 +599,56 @@ with ``apb_pslverr`` high and no effect; a read of it returns 0.
    * - 0x030
      - ``ID``
      - RO
-     - 0x4F4D0100
-     - identification
+     - 0x4F4D0101
+     - identification: revision 1.1 (0x4F4D0100 in revision 1.0)
+   * - 0x034
+     - ``CALL_COUNT``
+     - RW
+     - 0x0
+     - shader calls accepted at ``call_*``, wrapping; any write clears it
+       (revision 1.1)
 
 Bits not listed read 0 and ignore writes. A write to ``BASE_LO`` or ``BASE_HI``
 while ``STATUS.BUSY`` is 1 completes with ``apb_pslverr`` and changes nothing.
 A write that is taken invalidates every buffered block in every tile. Writes to
 read-only registers complete with ``apb_pslverr``. Counts are visible in their
 registers a few cycles after the event.
+
+Result and call counts
+~~~~~~~~~~~~~~~~~~~~~~
+
+``RESULT_COUNT`` and ``CALL_COUNT`` follow the same rules. A lane counts one in
+each ``clk`` cycle in which its valid and ready are both high (``res_valid[i]``
+and ``res_ready[i]``, or ``call_valid[i]`` and ``call_ready[i]``), so the two
+lanes add two in a cycle in which both transfer. The count is 32 bits wide and
+wraps from 0xFFFFFFFF to 0. A transfer is in the count from the second
+``clk`` cycle after it on, and a read that the ``clk`` domain answers from then
+on includes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a write, whatever its data and ``apb_pstrb``
+     - clears the count, and completes without ``apb_pslverr``
+   * - a write that takes effect in the same ``clk`` cycle as a transfer
+     - the transfer is counted after the clear: the register then reads 1 (2
+       for a transfer on each lane) until the next transfer. Transfers up to
+       the cycle before the write takes effect are cleared with the count
+   * - a read in the same cycle as a transfer
+     - returns the count with or without that transfer; which one is free
+   * - core reset (``rst_n``)
+     - the count returns to 0. Transfers before the reset are not counted,
+       and a transfer in the first cycle after ``call_valid`` or ``res_valid``
+       can rise again counts from 0
+   * - APB reset (``presetn``)
+     - the count is not touched and goes on counting. A clearing write in
+       progress when ``presetn`` falls clears the count in full or not at all
+
+A write takes effect in the ``clk`` domain a few cycles after its setup phase
+begins, since the slave takes an access on ``apb_psel``, and before
+``apb_pready`` rises.
 
 Resets
 ------
