@@ -111,6 +111,57 @@ $(TOP_BUILD)/omu.gds: $(TOP_BUILD)/final.def $(TILE_BUILD)/views/omu_tile.lef $(
 $(TOP_BUILD)/views/omu.lef: $(TOP_BUILD)/close.odb flow/omu/views.tcl
 	$(call layout,flow/omu/views.tcl,$(TOP_BUILD),$(TOP_BUILD)/views.log)
 
+# REVISION 1.1
+# The patch under eco/ applies to copies of rtl/ and tb/ in the build folder,
+# whose sources release 1.0 keeps. The change reaches the layout as an ECO on
+# release 1.0's final top: the patch module, synthesized alone, is placed,
+# joined to the release's nets and routed by flow/omu/eco1.tcl. The full
+# synthesis of the patched RTL is what equivalence compares against.
+ECO_SOURCE := build/eco1
+ECO_BUILD := build/omu-eco1
+ECO_PATCH := eco/revision-1.1.patch
+ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
+ECO_BENCH := $(ECO_SOURCE)/tb/omu_ref.sv $(ECO_SOURCE)/tb/omu_tb.sv
+
+ECO_RELEASE_BENCH := tb/omu_ref.sv tb/omu_tb.sv
+$(eval $(call content_stamp,$(ECO_SOURCE)/inputs.sha256,$(RTL) $(ECO_RELEASE_BENCH) $(ECO_PATCH)))
+$(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha256
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb
+	mkdir -p $(ECO_SOURCE)/tb
+	cp -r rtl $(ECO_SOURCE)/
+	cp $(ECO_RELEASE_BENCH) $(ECO_SOURCE)/tb/
+	patch -s -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+$(ECO_RTL) $(ECO_BENCH): $(ECO_SOURCE)/applied
+
+ECO_SYNTH_INPUTS := $(ECO_RTL) constraints/omu.func.sdc tools/synth.tcl
+$(eval $(call content_stamp,$(ECO_BUILD)/synth/inputs.sha256,$(ECO_SYNTH_INPUTS)))
+$(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/synth/inputs.sha256
+	$(call synthesize,omu,$(ECO_BUILD)/synth,constraints/omu.func.sdc,$(ECO_RTL),omu_tile)
+
+ECO_PATCH_SOURCES := $(ECO_SOURCE)/rtl/omu_pkg.sv eco/omu_config_patch.sv
+$(eval $(call content_stamp,$(ECO_BUILD)/patch/inputs.sha256,$(ECO_PATCH_SOURCES) eco/omu_config_patch.sdc tools/synth.tcl))
+$(ECO_BUILD)/patch/synth.v: $(ECO_BUILD)/patch/inputs.sha256
+	$(call synthesize,omu_config_patch,$(ECO_BUILD)/patch,eco/omu_config_patch.sdc,$(ECO_PATCH_SOURCES))
+
+$(ECO_BUILD)/patch/edits.tcl: $(ECO_BUILD)/patch/synth.v $(ECO_BUILD)/synth/synth.v flow/omu/eco1_edits.py
+	python3 flow/omu/eco1_edits.py $(ECO_BUILD)/patch/synth.v $(ECO_BUILD)/synth/synth.v u_config $@
+
+ECO_INPUTS := $(TOP_BUILD)/final.def $(TOP_BUILD)/scan_chains.txt $(ECO_BUILD)/patch/edits.tcl $(TOP_SETUP) \
+    flow/omu/eco1.tcl tools/edits.tcl
+$(eval $(call content_stamp,$(ECO_BUILD)/eco1.sha256,$(ECO_INPUTS)))
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/eco1.sha256
+	START=$(TOP_BUILD)/final.def EDITS=$(ECO_BUILD)/patch/edits.tcl CHAINS_IN=$(TOP_BUILD)/scan_chains.txt \
+	    $(call layout,flow/omu/eco1.tcl,$(ECO_BUILD),$(ECO_BUILD)/eco1.log)
+$(ECO_BUILD)/eco1.odb $(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/final.def
+$(TOP_BUILD)/scan_chains.txt: $(TOP_BUILD)/place.odb
+
+$(ECO_BUILD)/omu.gds: $(ECO_BUILD)/final.def $(TILE_BUILD)/views/omu_tile.lef $(TILE_BUILD)/omu_tile.gds flow/lib/stream_gds.py
+	$(STREAM) omu $< $@ $(TILE_BUILD)/views/omu_tile.lef $(TILE_BUILD)/omu_tile.gds > $(ECO_BUILD)/stream.log 2>&1
+
+.PHONY: eco1
+eco1: $(ECO_BUILD)/final.def $(ECO_BUILD)/omu.gds $(ECO_BUILD)/synth/synth.v
+
 # CHECKS
 # The scan shift runs on the routed netlists, the top's with the tiles inside.
 scan-check: $(TILE_BUILD)/route.def $(TOP_BUILD)/final.def $(TILE_VIEWS)
@@ -140,8 +191,9 @@ doc/omu.png: $(TOP_BUILD)/final.def $(TILE_VIEWS) scripts/layout_picture.tcl
 # SIGN-OFF
 # The tile's run starts as soon as its GDS and views exist and goes on beside
 # the top's layout; the top's run follows both, since it reads the tile's run
-# on the same GDS. The two hot-spot runs go beside them, and the own checks
-# come after, three at a time. A level's run is redone only when the content
+# on the same GDS, and revision 1.1's run follows the top's, so one top run
+# goes at a time. The three hot-spot runs go beside them, and the own checks
+# of both top layouts come after, three at a time. A level's run is redone only when the content
 # of one of its inputs changes or its last run failed. Every level and check
 # runs even where one fails, and the target fails at the end. SIGNOFF_FLAGS =
 # --record writes the figures to runs/signoff.csv. Threads: the layout 8, the
@@ -152,16 +204,16 @@ SIGNOFF_TOP_CORES ?= 11
 .PHONY: signoff-runs
 signoff:
 	@mkdir -p build/signoff
-	@for level in omu_tile omu; do \
+	@for level in omu_tile omu omu-eco1; do \
 	    grep -qx 0 build/signoff/$$level.status 2> /dev/null || rm -f build/signoff/$$level.status; \
 	done
-	-$(MAKE) -k -j 4 signoff-runs tile-hotspot-power hotspot-power; echo $$? > build/signoff.runs
-	-$(MAKE) -k -j 3 scan-check check-clock-taps check-floorplan layout-checks bench-4state; \
+	-$(MAKE) -k -j 4 signoff-runs tile-hotspot-power hotspot-power hotspot-power-eco1; echo $$? > build/signoff.runs
+	-$(MAKE) -k -j 3 scan-check check-clock-taps check-floorplan layout-checks bench-4state $(ECO_CHECK_TARGETS); \
 	    echo $$? > build/signoff.checks
-	cat build/signoff/omu_tile.status build/signoff/omu.status build/signoff.runs build/signoff.checks
-	! cat build/signoff/omu_tile.status build/signoff/omu.status build/signoff.runs build/signoff.checks | grep -qv '^0$$'
+	cat build/signoff/omu_tile.status build/signoff/omu.status build/signoff/omu-eco1.status build/signoff.runs build/signoff.checks
+	! cat build/signoff/omu_tile.status build/signoff/omu.status build/signoff/omu-eco1.status build/signoff.runs build/signoff.checks | grep -qv '^0$$'
 
-signoff-runs: build/signoff/omu_tile.status build/signoff/omu.status
+signoff-runs: build/signoff/omu_tile.status build/signoff/omu.status build/signoff/omu-eco1.status
 
 # What each level's run reads: its configuration, design, bench and models,
 # constraints, the built views, and the sign-off command's version.
@@ -172,11 +224,16 @@ build/signoff/version.txt: FORCE
 SIGNOFF_COMMON := build/signoff/version.txt $(RTL) $(sort $(wildcard tb/* models/*))
 SIGNOFF_TILE_INPUTS := $(SIGNOFF_COMMON) signoff/omu_tile.toml signoff/omu_tile.limits.toml designs/omu_tile.json \
     $(wildcard constraints/omu_tile.*.sdc) $(TILE_BUILD)/synth/synth.v $(TILE_BUILD)/route.def $(TILE_BUILD)/omu_tile.gds $(TILE_VIEWS)
-SIGNOFF_TOP_INPUTS := $(SIGNOFF_COMMON) signoff/omu.toml signoff/omu.limits.toml designs/omu.json \
+SIGNOFF_TOP_INPUTS := $(SIGNOFF_COMMON) signoff/omu.toml signoff/omu.common.toml signoff/omu.limits.toml designs/omu.json \
     $(wildcard constraints/omu.*.sdc) $(TOP_BUILD)/synth/synth.v $(TOP_BUILD)/final.def $(TOP_BUILD)/omu.gds \
     $(TILE_BUILD)/omu_tile.gds $(TILE_VIEWS) build/signoff/omu_tile.status
 $(eval $(call content_stamp,build/signoff/omu_tile.sha256,$(SIGNOFF_TILE_INPUTS)))
 $(eval $(call content_stamp,build/signoff/omu.sha256,$(SIGNOFF_TOP_INPUTS)))
+SIGNOFF_ECO_INPUTS := build/signoff/version.txt $(ECO_RTL) $(ECO_BENCH) $(sort $(wildcard models/*)) \
+    signoff/omu-eco1.toml signoff/omu.common.toml signoff/omu.limits.toml designs/omu-eco1.json \
+    $(wildcard constraints/omu.*.sdc) $(ECO_BUILD)/synth/synth.v $(ECO_BUILD)/final.def $(ECO_BUILD)/omu.gds \
+    $(TOP_BUILD)/final.def $(TILE_BUILD)/omu_tile.gds $(TILE_VIEWS) build/signoff/omu.status
+$(eval $(call content_stamp,build/signoff/omu-eco1.sha256,$(SIGNOFF_ECO_INPUTS)))
 
 # The sign-off runs stay off the line that calls make, which make -n would run.
 build/signoff/omu_tile.status: build/signoff/omu_tile.sha256
@@ -186,6 +243,11 @@ build/signoff/omu_tile.status: build/signoff/omu_tile.sha256
 build/signoff/omu.status: build/signoff/omu.sha256 $(TOP_BUILD)/views/omu.lef
 	signoff run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) signoff/omu.toml > build/signoff_omu.log 2>&1; echo $$? > $@
 	tail -n 3 build/signoff_omu.log
+
+# Revision 1.1 follows release 1.0's top, so one top run goes at a time.
+build/signoff/omu-eco1.status: build/signoff/omu-eco1.sha256
+	signoff run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) signoff/omu-eco1.toml > build/signoff_omu-eco1.log 2>&1; echo $$? > $@
+	tail -n 3 build/signoff_omu-eco1.log
 
 # HOT SPOT
 # The top's power and IR on the bench's hot-spot west window, in which four
@@ -205,3 +267,4 @@ FORCE:
 
 include ci.mk
 include handoff.mk
+include eco1.mk

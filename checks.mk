@@ -19,31 +19,34 @@ FLAT_INPUTS := $(call level_netlist,omu_tile) $(call level_netlist,omu) \
 layout-checks: check-flat-timing check-slvt check-clock-tree
 
 # NETLIST AND PARASITICS OF A STAGE
+# A revision's layout (omu-eco1) is exported as a layout of its design (omu).
+level_design = $(firstword $(subst -, ,$(1)))
 $(CHECKS_BUILD)/%.v $(CHECKS_BUILD)/%.spef: build/%.def scripts/export_level.tcl scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	LEVEL=$(patsubst %/,%,$(dir $*)) DEF=$< OUT=$(CHECKS_BUILD)/$*.v SPEF=$(CHECKS_BUILD)/$*.spef \
+	LEVEL=$(call level_design,$(patsubst %/,%,$(dir $*))) DEF=$< OUT=$(CHECKS_BUILD)/$*.v SPEF=$(CHECKS_BUILD)/$*.spef \
 	    openroad -no_splash -exit scripts/export_level.tcl > $(CHECKS_BUILD)/$*.export.log 2>&1
 
 # FLAT SESSIONS
-# $(call flat_session,SCRIPT,MODE,CORNER,NAME): one mode and corner a session.
-# Its report is printed, or a failure where it wrote none.
+# $(call flat_session,SCRIPT,MODE,CORNER,NAME,TOP): one mode and corner a
+# session, with TOP as the top's level. Its report is printed, or a failure
+# where it wrote none.
 flat_session = rm -f $(CHECKS_BUILD)/$(4).rpt; \
     MODE=$(2) CORNER=$(3) REPORT=$(CHECKS_BUILD)/$(4).rpt \
-    TILE_NETLIST=$(call level_netlist,omu_tile) TOP_NETLIST=$(call level_netlist,omu) \
-    TILE_SPEF=$(call level_spef,omu_tile,$(3)) TOP_SPEF=$(call level_spef,omu,$(3)) \
+    TILE_NETLIST=$(call level_netlist,omu_tile) TOP_NETLIST=$(call level_netlist,$(5)) \
+    TILE_SPEF=$(call level_spef,omu_tile,$(3)) TOP_SPEF=$(call level_spef,$(5),$(3)) \
     $(call layout,$(1),$(CHECKS_BUILD),$(CHECKS_BUILD)/$(4).log) || failed=1; \
     cat $(CHECKS_BUILD)/$(4).rpt 2> /dev/null || echo "FAIL $(4): no report, see $(CHECKS_BUILD)/$(4).log";
 
 check-flat-timing: $(FLAT_INPUTS) scripts/flat_design.tcl scripts/flat_timing.tcl
 	@mkdir -p $(CHECKS_BUILD)/flat
 	@failed=0; \
-	$(foreach mode,func shift,$(foreach corner,SS FF,$(call flat_session,scripts/flat_timing.tcl,$(mode),$(corner),flat/$(mode)_$(corner)))) \
+	$(foreach mode,func shift,$(foreach corner,SS FF,$(call flat_session,scripts/flat_timing.tcl,$(mode),$(corner),flat/$(mode)_$(corner),omu))) \
 	test $$failed -eq 0
 
 check-clock-tree: $(FLAT_INPUTS) scripts/flat_design.tcl scripts/clock_tree.tcl
 	@mkdir -p $(CHECKS_BUILD)/clock
 	@failed=0; \
-	$(foreach corner,SS FF,$(call flat_session,scripts/clock_tree.tcl,func,$(corner),clock/$(corner))) \
+	$(foreach corner,SS FF,$(call flat_session,scripts/clock_tree.tcl,func,$(corner),clock/$(corner),omu)) \
 	test $$failed -eq 0
 
 check-slvt: $(call level_netlist,omu_tile) $(call level_netlist,omu) scripts/slvt_share.py

@@ -75,26 +75,26 @@ $(HANDOFF_TOP)/omu_%.lib: $(HANDOFF_TOP_LAYOUT) $(HANDOFF_TILE_VIEWS)/omu_tile_%
 		$(call layout,flow/omu/liberty.tcl,$(HANDOFF_TOP_BUILD),$(HANDOFF_WORK)/omu/liberty_$*.log)
 
 # BOTH LEVELS
-# $(call handoff_level,LEVEL,LAYOUT,FOLDER): netlists, self-contained SDC per
-# mode, parasitics and activity of one level.
+# $(call handoff_level,LEVEL,LAYOUT,FOLDER,RUN): netlists, self-contained SDC
+# per mode, parasitics and activity of one level, from its sign-off run RUN.
 define handoff_level
-$(3)/$(1).v $(3)/$(1).pg.v $(3)/$(1).func.sdc &: $(2) $(HANDOFF_TILE_VIEWS)/omu_tile.lef scripts/handoff_timing.tcl constraints/$(1).func.sdc $(HANDOFF_WORK)/$(1).source
-	@mkdir -p $(3) $(HANDOFF_WORK)/$(1)
-	LEVEL=$(1) MODE=func DEF=$(2) OUT=$(3) TILE_VIEWS=$(HANDOFF_TILE_VIEWS) PARASITICS=$(HANDOFF_SIGNOFF)/$(1)/parasitics \
-		$(call layout,scripts/handoff_timing.tcl,$(HANDOFF_SOURCE),$(HANDOFF_WORK)/$(1)/timing_func.log)
+$(3)/$(1).v $(3)/$(1).pg.v $(3)/$(1).func.sdc &: $(2) $(HANDOFF_TILE_VIEWS)/omu_tile.lef scripts/handoff_timing.tcl constraints/$(1).func.sdc $(HANDOFF_WORK)/$(4).source
+	@mkdir -p $(3) $(HANDOFF_WORK)/$(4)
+	LEVEL=$(1) MODE=func DEF=$(2) OUT=$(3) TILE_VIEWS=$(HANDOFF_TILE_VIEWS) PARASITICS=$(HANDOFF_SIGNOFF)/$(4)/parasitics \
+		$(call layout,scripts/handoff_timing.tcl,$(HANDOFF_SOURCE),$(HANDOFF_WORK)/$(4)/timing_func.log)
 
-$(3)/$(1).shift.sdc: $(2) $(HANDOFF_TILE_VIEWS)/omu_tile.lef scripts/handoff_timing.tcl constraints/$(1).shift.sdc $(HANDOFF_WORK)/$(1).source
-	@mkdir -p $(3) $(HANDOFF_WORK)/$(1)
-	LEVEL=$(1) MODE=shift DEF=$(2) OUT=$(3) TILE_VIEWS=$(HANDOFF_TILE_VIEWS) PARASITICS=$(HANDOFF_SIGNOFF)/$(1)/parasitics \
-		$(call layout,scripts/handoff_timing.tcl,$(HANDOFF_SOURCE),$(HANDOFF_WORK)/$(1)/timing_shift.log)
+$(3)/$(1).shift.sdc: $(2) $(HANDOFF_TILE_VIEWS)/omu_tile.lef scripts/handoff_timing.tcl constraints/$(1).shift.sdc $(HANDOFF_WORK)/$(4).source
+	@mkdir -p $(3) $(HANDOFF_WORK)/$(4)
+	LEVEL=$(1) MODE=shift DEF=$(2) OUT=$(3) TILE_VIEWS=$(HANDOFF_TILE_VIEWS) PARASITICS=$(HANDOFF_SIGNOFF)/$(4)/parasitics \
+		$(call layout,scripts/handoff_timing.tcl,$(HANDOFF_SOURCE),$(HANDOFF_WORK)/$(4)/timing_shift.log)
 
-$(3)/$(1)_%.spef: $(HANDOFF_WORK)/$(1).source
+$(3)/$(1)_%.spef: $(HANDOFF_WORK)/$(4).source
 	@mkdir -p $(3)
-	cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$$(shell echo $$* | tr a-z A-Z).spef $$@
+	cp $(HANDOFF_SIGNOFF)/$(4)/parasitics/$$(shell echo $$* | tr a-z A-Z).spef $$@
 endef
 
-$(eval $(call handoff_level,omu_tile,$(HANDOFF_TILE_LAYOUT),$(HANDOFF_TILE)))
-$(eval $(call handoff_level,omu,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP)))
+$(eval $(call handoff_level,omu_tile,$(HANDOFF_TILE_LAYOUT),$(HANDOFF_TILE),omu_tile))
+$(eval $(call handoff_level,omu,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP),omu))
 
 # ACTIVITY
 # The virus is the workload run that set each level's IR figure. The tile's
@@ -146,25 +146,26 @@ HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,omu.gds omu.lef omu.v omu.pg.v 
 	omu.func.sdc omu.shift.sdc $(foreach corner,$(HANDOFF_CORNERS),omu_$(corner).lib omu_$(corner).spef) \
 	activity/omu.virus.tcl activity/omu.hotspot.tcl ir/omu_virus_VDD.png ir/omu_hotspot_VDD.png)
 
-# $(call handoff_readback,LEVEL,FOLDER,TILE_COPIES,FILES): one log a part,
-# the parts side by side, and the level's record once every part passed.
+# $(call handoff_readback,LEVEL,FOLDER,TILE_COPIES,FILES,RUN): one log a
+# part, the parts side by side, and the record of run RUN once every part
+# passed.
 handoff_parts := gds abstract netlist supply $(addprefix parasitics_,$(HANDOFF_CORNERS))
 define handoff_readback
-$(HANDOFF_WORK)/$(1)/readback_gds.log: $(4) scripts/handoff_gds.py
+$(HANDOFF_WORK)/$(5)/readback_gds.log: $(4) scripts/handoff_gds.py
 	$$(call handoff_logged,python3 scripts/handoff_gds.py $(1) $(2)/$(1).gds $(2)/$(1).lef $(3),$$@.new)
 	mv $$@.new $$@
 
-$(HANDOFF_WORK)/$(1)/readback_%.log: $(4) scripts/handoff_readback.tcl
+$(HANDOFF_WORK)/$(5)/readback_%.log: $(4) scripts/handoff_readback.tcl
 	$$(call handoff_logged,LEVEL=$(1) DIR=$(2) TILE_DIR=$(HANDOFF_TILE) PART=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) $(HANDOFF_READBACK),$$@.new)
 	mv $$@.new $$@
 
-$(HANDOFF_WORK)/$(1).readback: $(foreach part,$(handoff_parts),$(HANDOFF_WORK)/$(1)/readback_$(part).log) $(4)
+$(HANDOFF_WORK)/$(5).readback: $(foreach part,$(handoff_parts),$(HANDOFF_WORK)/$(5)/readback_$(part).log) $(4)
 	! grep -H 'ERROR\|READBACK FAIL' $$(filter %.log,$$^)
 	grep -h '^READBACK' $$(filter %.log,$$^) > $$@
 endef
 
-$(eval $(call handoff_readback,omu_tile,$(HANDOFF_TILE),,$(HANDOFF_TILE_FILES)))
-$(eval $(call handoff_readback,omu,$(HANDOFF_TOP),8,$(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)))
+$(eval $(call handoff_readback,omu_tile,$(HANDOFF_TILE),,$(HANDOFF_TILE_FILES),omu_tile))
+$(eval $(call handoff_readback,omu,$(HANDOFF_TOP),8,$(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES),omu))
 
 # The project's makefiles treat every file as secondary, which would leave a
 # deleted view missing, so the hand-off's own files are made again.

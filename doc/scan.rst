@@ -28,7 +28,15 @@ lies within one level.
      - ``scan_in[37]``, ``scan_out[37]``
 
 ASAP7's scan flop has only an inverted output, so a chain of odd length
-inverts the shifted stream. Each chain output is gated by ``test_mode`` and
+inverts the shifted stream.
+
+Revision 1.1 adds 34 flops (``u_config.calls_q`` and ``u_config.call_count_q``)
+as an ECO. They join the top's chain 32 (``scan_in[32]``) between
+``u_config.rdata_q[26]`` and ``u_config.threshold_q[3]``, in nearest-neighbour
+order from the first, so that chain grows from 1,618 to 1,652 flops and keeps
+its even length. The other 37 chains are those of release 1.0. The ECO writes
+its chain file as ``build/omu-eco1/scan_chains.txt``, and ``make
+scan-check-eco1`` shifts every chain of the ECO layout. Each chain output is gated by ``test_mode`` and
 leaves through a port buffer.
 
 Flops left out

@@ -18,9 +18,10 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file mkdir build/checks/taps
-write_spef build/checks/taps/$corner.spef
-read_spef build/checks/taps/$corner.spef
+set work [expr {[info exists ::env(WORK)] ? $::env(WORK) : "build/checks/taps"}]
+file mkdir $work
+write_spef $work/$corner.spef
+read_spef $work/$corner.spef
 
 # TAP SPREAD
 # Arrival of the clock at the output of each column tap and north tap on the

@@ -110,7 +110,10 @@ check {$used >= [lindex $utilization 0] && $used <= [lindex $utilization 1]} \
 
 # ROUTING LAYERS
 # The pins and any wires stay at or below the level's top signal layer, and
-# supply wires at or below its top supply layer.
+# supply wires at or below its top supply layer. A routed net is decoded step
+# by step, as the database keeps its wire encoded.
+set decoder [odb::dbWireDecoder]
+set wire_steps [lmap step {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT} {set ::odb::dbWireDecoder_$step}]
 set high_pins 0
 set high_wires 0
 set high_supply 0
@@ -135,8 +138,9 @@ foreach net [$block getNets] {
             }
         }
     } elseif {[$net getWire] ne "NULL"} {
-        foreach shape [[$net getWire] getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [routing_level $top_layer]} {
+        $decoder begin [$net getWire]
+        while {[set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$step in $wire_steps && [[$decoder getLayer] getRoutingLevel] > [routing_level $top_layer]} {
                 incr high_wires
             }
         }

@@ -2,7 +2,8 @@
 
 Usage: python3 scripts/hotspot_config.py CONFIG WINDOW [MACRO=MW ...] > OUT
 
-The copy differs from CONFIG only in its [power] table: the activity comes
+The copy differs from CONFIG only in its [power] table, which is taken with
+the rest of its file into the copy where CONFIG includes it: the activity comes
 from the bench's hotspot run, counted between the FIGURE lines
 hotspot_WINDOW_start_ns and hotspot_WINDOW_end_ns, and each MACRO=MW pair
 sets the power that every copy of that hardened block adds. Everything else
@@ -10,6 +11,22 @@ sets the power that every copy of that hardened block adds. Everything else
 """
 import re
 import sys
+
+
+def inline_power_include(config, lines):
+    """Moves the included file that holds [power] to the end of the copy."""
+    for index, line in enumerate(lines):
+        match = re.fullmatch(r"include = \[(.*)\]", line)
+        if not match:
+            continue
+        paths = re.findall(r'"([^"]+)"', match.group(1))
+        for path in paths:
+            included = open(path).read().splitlines()
+            if "[power]" in included:
+                rest = ", ".join(f'"{other}"' for other in paths if other != path)
+                lines[index] = f"include = [{rest}]"
+                return lines + [f"# From {path}."] + included
+    sys.exit(f"hotspot_config: {config} has no [power] table, nor does any file it includes")
 
 
 def main(argv):
@@ -23,10 +40,9 @@ def main(argv):
             sys.exit(f"hotspot_config: bad MACRO=MW pair {pair!r}")
         macros.append((name, value))
     lines = open(config).read().splitlines()
-    try:
-        start = lines.index("[power]")
-    except ValueError:
-        sys.exit(f"hotspot_config: {config} has no [power] table")
+    if "[power]" not in lines:
+        lines = inline_power_include(config, lines)
+    start = lines.index("[power]")
     workload = [i for i in range(start + 1, len(lines))
                 if lines[i].startswith("workload =")]
     if len(workload) != 1 or any(l.startswith("[") for l in lines[start + 1:workload[0]]):

@@ -3,7 +3,7 @@ set -euo pipefail
 
 level=$1
 def=${DEF:-build/$level/route.def}
-work=build/$level/scan
+work=${SCAN_WORK:-build/$level/scan}
 mkdir -p $work
 library=$FLOW_HOME/platforms/asap7/lib/NLDM
 
@@ -46,24 +46,32 @@ fi
 
 # CHAIN LENGTHS
 # Lines of the chain files: scan_in port, scan_out port, flop count, flops.
-# At the top, chain 4t+c runs through chain c of tile t.
+# At the top, chain 4t+c runs through chain c of tile t. The lines are Tcl
+# lists, so a port name may come in braces. TOP_CHAINS names the top's chain
+# file of another layout.
 chain_length() {
-    awk -v port="scan_in[$2]" '$1 == port { print $3 }' $1
+    local length
+    length=$(awk -v port="scan_in[$2]" '{ gsub(/[{}]/, "", $1) } $1 == port { print $3 }' $1)
+    if ! [[ "$length" =~ ^[0-9]+$ ]]; then
+        echo "scan shift: no length for scan_in[$2] in $1" >&2
+        exit 1
+    fi
+    printf '%x\n' $length >> $work/lengths.hex
 }
 : > $work/lengths.hex
 if [ "$level" = omu ]; then
     chains=38
     for chain in $(seq 0 31); do
-        printf '%x\n' "$(chain_length build/omu_tile/scan_chains.txt $((chain % 4)))" >> $work/lengths.hex
+        chain_length build/omu_tile/scan_chains.txt $((chain % 4))
     done
     for chain in $(seq 32 37); do
-        printf '%x\n' "$(chain_length build/omu/scan_chains.txt $chain)" >> $work/lengths.hex
+        chain_length ${TOP_CHAINS:-build/omu/scan_chains.txt} $chain
     done
     define=-DTOP
 else
     chains=4
     for chain in $(seq 0 3); do
-        printf '%x\n' "$(chain_length build/omu_tile/scan_chains.txt $chain)" >> $work/lengths.hex
+        chain_length build/omu_tile/scan_chains.txt $chain
     done
     define=
 fi
@@ -77,7 +85,7 @@ if [ "$level" = omu ]; then
     printf '`verilator_config\nhier_block -module "omu_tile"\n' > $work/hierarchy.vlt
     config="--hierarchical $work/hierarchy.vlt"
 fi
-verilator --binary --timing -j 8 -O1 --x-initial unique -Wno-fatal -Wno-lint -Wno-style $config \
+verilator --binary --timing -j ${THREADS:-8} -O1 --x-initial unique -Wno-fatal -Wno-lint -Wno-style $config \
     -DCHAINS=$chains $define --top-module scan_shift_tb --Mdir $work/obj \
     scripts/scan_shift_tb.sv build/scan_cells.v $netlists > $work/verilator.log 2>&1
 $work/obj/Vscan_shift_tb +lengths=$work/lengths.hex +verilator+rand+reset+2 | tee $work/shift.log
