@@ -299,7 +299,50 @@
      apb_expect(REG_STATUS, 32'd0, {what, ": STATUS"});
    endtask
  
-@@ -2180,7 +2252,7 @@
+@@ -1420,6 +1492,7 @@
+ 
+   // BACKPRESSURE
+   task automatic test_backpressure();
++    int block_four = find_block(1, 140);
+     set_threshold(16'd1200);
+     set_block_pools(4, 150);
+     traffic_weights = '{40, 10, 25, 25};
+@@ -1434,6 +1507,34 @@
+     random_traffic(1500, 24, 3);
+     wait_idle(8000, "backpressure");
+     check_counters("backpressure");
++
++    // each tile in turn against a held call lane
++    set_all_ready(0, 100, 0, 0, 0, 0);
++    for (int tile = 0; tile < TILES; tile++)
++      for (int lane = 0; lane < 2; lane++)
++        held_call_lane(tile, lane, block_four);
++    check_counters("backpressure, held call lanes");
++  endtask
++
++  // Calls of one tile on one call lane while the ports hold that lane. They
++  // back up into the tile until its call queue stops T4 with two more calls
++  // in it, which must leave the queued records untouched.
++  task automatic held_call_lane(int tile, int lane, int block);
++    string what = $sformatf("backpressure, tile %0d call lane %0d held", tile, lane);
++    if (lane == 0)
++      warm_block(tile, 31, block);
++    call_policy[lane] = policy(1, 0, 0, 0, 0, 0);
++    for (int r = 0; r < 4; r++) begin
++      int slot = 2 * (8 + r) + lane;
++      logic generation = next_generation(tile, slot);
++      for (int i = 0; i < 4; i++)
++        void'(queue_record((2 * r + i) % PORTS,
++                           state_hit(tile, slot, generation, block, 2 + (i + r) % 2, 10 + 4 * r + i), 0));
++      request_close(tile, slot, generation, (r + 5) % PORTS, 0);
++    end
++    wait_cycles(60);
++    call_policy[lane] = policy(0, 100, 0, 0, 0, 0);
++    wait_idle(2000, what);
+   endtask
+ 
+   // KILL
+@@ -2180,7 +2281,7 @@
      presetn = 1'b1;
      repeat (apb_first_delay) @(negedge pclk);
      apb_access(1'b0, REG_ID, 32'd0, 4'h0, data, error, done, 1'b1);
@@ -308,7 +351,7 @@
        report_error($sformatf("apb_reset: ID read after presetn gave %h, pslverr %0d", data, error));
      check_release_waits("ID read", idle_waits, release_waits);
      repeat (4) @(posedge pclk);
-@@ -2269,7 +2341,7 @@
+@@ -2269,7 +2370,7 @@
      apb_read(12'hFFC, data, 1'b1);
      apb_write(12'h01C, 32'hFFFF_FFFF, 1'b1);
      apb_write(12'h100, 32'hFFFF_FFFF, 1'b1);
@@ -317,7 +360,7 @@
      set_threshold(16'hFFFF);
      sb.base = 40'hFF_FFFF_FFC0;
  
-@@ -2425,6 +2497,7 @@
+@@ -2425,6 +2526,7 @@
      sb.stale_count = 0;
      sb.stray_count = 0;
      sb.result_count = 0;
@@ -325,7 +368,7 @@
      check_counters("errors, cleared counters");
    endtask
  
-@@ -2564,11 +2637,345 @@
+@@ -2564,11 +2666,345 @@
      check_counters($sformatf("calls, reset round %0d", round));
    endtask
  
@@ -672,7 +715,7 @@
      wait_cycles(20);
    endtask
  
-@@ -2585,7 +2992,11 @@
+@@ -2585,7 +3021,11 @@
        "apb_reset": test_apb_reset();
        "errors": test_errors();
        "hotspot": test_hotspot();
