@@ -19,8 +19,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # ECO TARGETS
 # The patch netlist holds 206 cells, 34 of them flops, and the repair of the
-# changed nets adds two hold buffers. The route needs the new cells' 207 nets
-# and the 65 old nets that gain or lose a pin (build/omu-eco1/eco1.log).
+# changed nets adds two hold buffers. The route needs the new cells' 209 nets
+# (207 from the patch, two from the hold buffers) and the 65 old nets that
+# gain or lose a pin (build/omu-eco1/eco1.log).
 [[goal]]
 figure = "cells_added"
 max = 208
@@ -35,4 +36,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 272
+max = 274
