@@ -10,12 +10,45 @@ the settings are reached over APB4 on ``pclk`` at 100 MHz, asynchronous to
 off as well, for flat analysis and because the top's netlist instantiates
 the tile.
 
-The views are those of the signed-off layouts of release 1.0, built by one
+Revision 1.1 (below) changes the registers only. The views are those of
+the signed-off layouts of release 1.0, built by one
 clean ``make signoff`` and ``make handoff`` at commit 7e7f4af (tile run 6
 and top run 6, ``runs/release-1.0.rst``). Every figure below names the run
 it comes from; those named tile 5 and top 5 were repeated to the last digit
 by runs 6. "Hand-off models" are the Liberty files that ``make handoff``
 writes from the top's final layout.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds one register and changes the identification value. The
+chip team sees these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - revision 1.1
+   * - ``CALL_COUNT`` (0x034)
+     - not listed: an access ends with ``apb_pslverr`` and reads 0
+     - RW, reset 0, the shader calls accepted at ``call_*``, wrapping; any
+       write clears it (``doc/interface.rst``)
+   * - ``ID`` (0x030)
+     - 0x4F4D0100
+     - 0x4F4D0101
+   * - scan chain 32
+     - 1618 flops
+     - 1652 flops
+
+The top's pins, their order and shapes, the outline, the power grid and the
+tile places are those of release 1.0, which the sign-off's frozen check
+confirms on the ECO layout (ECO runs 1 and 2), so the pins of revision
+1.1's abstract are the release's. Its timing models, netlists, SPEF and activity come from the
+ECO layout and its sign-off run, through ``make handoff-eco1`` into
+``build/handoff/omu-eco1`` with the same file names as the release's. They
+are handed off once revision 1.1 is signed off, which it is not yet
+(``runs/omu-eco1.rst``); until then the views below are release 1.0's.
 
 Views
 -----
@@ -409,6 +442,9 @@ functional operation.
      - top chain 37
      - ``pclk``
      - 87 (top 5)
+
+In revision 1.1 chain 32 holds 1652 flops, as the 34 flops of ``CALL_COUNT``
+joined it by the ECO. The other lengths are the same.
 
 Four flops are on no chain. They are the two stages of each reset
 synchroniser (``u_reset_tree.u_sync.stage1`` and ``stage2`` on ``clk``,

@@ -230,3 +230,45 @@ blocks break, and area the placed cell area with the utilisation.
      - not run
      - tile 8.15 mW, IR 0.085%; top 92.59 mW, IR 1.73%
      - ``release-1.0.rst``
+   * - tile 7
+     - ``omu_tile``
+     - release 1.0 again, in ECO run 1's build at 783c60a, sign-off PASS
+     - +64.4
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 4,658 um2
+     - ``omu-eco1.rst``
+   * - top 7
+     - ``omu``
+     - release 1.0 again, in ECO run 1's build, sign-off PASS
+     - +42.7
+     - 0
+     - +7.0 (FF)
+     - 0 edges short
+     - 0
+     - 8,043 um2, 50.1%
+     - ``omu-eco1.rst``
+   * - ECO 1
+     - ``omu`` revision 1.1
+     - ECO on top 7's final DEF at 783c60a, sign-off FAIL on one goal (274
+       nets rerouted against a miscounted 272)
+     - +36.3
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 8,069 um2
+     - ``omu-eco1.rst``
+   * - ECO 2
+     - ``omu`` revision 1.1
+     - ECO 1's layout, sign-off at bbc6fc0, FAIL on levels (the tile's run
+       folder had been emptied), power and IR without the tiles
+     - +36.3
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 8,069 um2
+     - ``omu-eco1.rst``
