@@ -216,12 +216,14 @@ signoff:
 signoff-runs: build/signoff/omu_tile.status build/signoff/omu.status build/signoff/omu-eco1.status
 
 # What each level's run reads: its configuration, design, bench and models,
-# constraints, the built views, and the sign-off command's version.
+# constraints, the built views, and the sign-off command's version. The
+# bench's and models' notes (*.rst) are read by no run, so an edit to them
+# signs nothing off again.
 build/signoff/version.txt: FORCE
 	@mkdir -p $(@D)
 	@signoff --version > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-SIGNOFF_COMMON := build/signoff/version.txt $(RTL) $(sort $(wildcard tb/* models/*))
+SIGNOFF_COMMON := build/signoff/version.txt $(RTL) $(filter-out %.rst,$(sort $(wildcard tb/* models/*)))
 SIGNOFF_TILE_INPUTS := $(SIGNOFF_COMMON) signoff/omu_tile.toml signoff/omu_tile.limits.toml designs/omu_tile.json \
     $(wildcard constraints/omu_tile.*.sdc) $(TILE_BUILD)/synth/synth.v $(TILE_BUILD)/route.def $(TILE_BUILD)/omu_tile.gds $(TILE_VIEWS)
 SIGNOFF_TOP_INPUTS := $(SIGNOFF_COMMON) signoff/omu.toml signoff/omu.common.toml signoff/omu.limits.toml designs/omu.json \
@@ -229,7 +231,7 @@ SIGNOFF_TOP_INPUTS := $(SIGNOFF_COMMON) signoff/omu.toml signoff/omu.common.toml
     $(TILE_BUILD)/omu_tile.gds $(TILE_VIEWS) build/signoff/omu_tile.status
 $(eval $(call content_stamp,build/signoff/omu_tile.sha256,$(SIGNOFF_TILE_INPUTS)))
 $(eval $(call content_stamp,build/signoff/omu.sha256,$(SIGNOFF_TOP_INPUTS)))
-SIGNOFF_ECO_INPUTS := build/signoff/version.txt $(ECO_RTL) $(ECO_BENCH) $(sort $(wildcard models/*)) \
+SIGNOFF_ECO_INPUTS := build/signoff/version.txt $(ECO_RTL) $(ECO_BENCH) $(filter-out %.rst,$(sort $(wildcard models/*))) \
     signoff/omu-eco1.toml signoff/omu.common.toml signoff/omu.limits.toml designs/omu-eco1.json \
     $(wildcard constraints/omu.*.sdc) $(ECO_BUILD)/synth/synth.v $(ECO_BUILD)/final.def $(ECO_BUILD)/omu.gds \
     $(TOP_BUILD)/final.def $(TILE_BUILD)/omu_tile.gds $(TILE_VIEWS) build/signoff/omu.status

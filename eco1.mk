@@ -121,7 +121,7 @@ ECO_HOTSPOT := build/signoff/$(ECO_LEVEL)-hotspot
 $(ECO_HOTSPOT_CONFIG): signoff/$(ECO_LEVEL).toml signoff/omu.common.toml signoff/omu.limits.toml scripts/hotspot_config.py
 	python3 scripts/hotspot_config.py $< west omu_tile=$(HOTSPOT_TILE_MW) > $@
 
-ECO_HOTSPOT_INPUTS := build/signoff/version.txt $(ECO_RTL) $(ECO_BENCH) $(sort $(wildcard models/*)) \
+ECO_HOTSPOT_INPUTS := build/signoff/version.txt $(ECO_RTL) $(ECO_BENCH) $(filter-out %.rst,$(sort $(wildcard models/*))) \
 	$(ECO_HOTSPOT_CONFIG) designs/$(ECO_LEVEL).json $(wildcard constraints/omu.*.sdc) $(ECO_LAYOUT) \
 	$(ECO_BUILD)/omu.gds $(TILE_BUILD)/omu_tile.gds $(TILE_VIEWS)
 $(eval $(call content_stamp,$(ECO_HOTSPOT).sha256,$(ECO_HOTSPOT_INPUTS)))

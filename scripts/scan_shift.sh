@@ -9,26 +9,28 @@ library=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # CELL MODELS
 # Cell models come from the kit's Liberty. The clock gate's latch has no
-# function there, so its model is written here.
-if [ ! -s build/scan_cells.v ]; then
-    mkdir -p build/scan_cells
-    reads=""
-    for group in AO OA SIMPLE INVBUF; do
-        for flavor in LVT SLVT; do
-            zcat $library/asap7sc7p5t_${group}_${flavor}_TT_nldm_*.lib.gz > build/scan_cells/${group}_${flavor}.lib
-            reads="$reads read_liberty -ignore_miss_func build/scan_cells/${group}_${flavor}.lib;"
-        done
+# function there, so its model is written here. Each run writes its own copy
+# in its work folder: checks that run side by side then never read a model
+# that another is still writing.
+cells=$work/cells
+rm -rf $cells $work/cells.v
+mkdir -p $cells
+reads=""
+for group in AO OA SIMPLE INVBUF; do
+    for flavor in LVT SLVT; do
+        zcat $library/asap7sc7p5t_${group}_${flavor}_TT_nldm_*.lib.gz > $cells/${group}_${flavor}.lib
+        reads="$reads read_liberty -ignore_miss_func $cells/${group}_${flavor}.lib;"
     done
-    reads="$reads read_liberty -ignore_miss_func $library/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib;"
-    yosys -q -p "$reads write_verilog -noattr build/scan_cells/liberty.v" > build/scan_cells/yosys.log 2>&1
-    cat build/scan_cells/liberty.v - > build/scan_cells.v <<'MODEL'
+done
+reads="$reads read_liberty -ignore_miss_func $library/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib;"
+yosys -q -p "$reads write_verilog -noattr $cells/liberty.v" > $cells/yosys.log 2>&1
+cat $cells/liberty.v - > $work/cells.v <<'MODEL'
 module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
   reg enable;
   always @(CLK or ENA or SE) if (!CLK) enable = ENA | SE;
   assign GCLK = CLK & enable;
 endmodule
 MODEL
-fi
 
 # NETLISTS
 # NETLIST names a netlist of this level to take in place of the routed one.
@@ -87,5 +89,5 @@ if [ "$level" = omu ]; then
 fi
 verilator --binary --timing -j ${THREADS:-8} -O1 --x-initial unique -Wno-fatal -Wno-lint -Wno-style $config \
     -DCHAINS=$chains $define --top-module scan_shift_tb --Mdir $work/obj \
-    scripts/scan_shift_tb.sv build/scan_cells.v $netlists > $work/verilator.log 2>&1
+    scripts/scan_shift_tb.sv $work/cells.v $netlists > $work/verilator.log 2>&1
 $work/obj/Vscan_shift_tb +lengths=$work/lengths.hex +verilator+rand+reset+2 | tee $work/shift.log
