@@ -152,6 +152,9 @@ HANDOFF_ECO_WORK := $(HANDOFF_WORK)/$(ECO_LEVEL)
 
 handoff-eco1: $(HANDOFF_ECO)/SHA256SUMS
 
+# make handoff writes and reads back both revisions' views.
+handoff: handoff-eco1
+
 $(HANDOFF_WORK)/$(ECO_LEVEL).source: $(HANDOFF_ECO_LAYOUT) $(HANDOFF_SIGNOFF)/$(ECO_LEVEL)/report.json scripts/handoff_source.py
 	@mkdir -p $(@D)
 	$(HANDOFF_SOURCE_CHECK) $(HANDOFF_SIGNOFF)/$(ECO_LEVEL) $(ECO_LAYOUT) $< > $@
