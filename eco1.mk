@@ -14,7 +14,7 @@ CHECK_STAGE_$(ECO_LEVEL) ?= final
 ECO_CHECK_TARGETS := scan-check-eco1 check-clock-taps-eco1 check-floorplan-eco1 \
 	check-flat-timing-eco1 check-clock-tree-eco1 check-slvt-eco1 bench-4state-eco1
 
-.PHONY: eco1-checks $(ECO_CHECK_TARGETS) hotspot-power-eco1 ir-maps-eco1 handoff-eco1
+.PHONY: eco1-checks $(ECO_CHECK_TARGETS) hotspot-power-eco1 picture-eco1 ir-maps-eco1 handoff-eco1
 
 # $(call keep_log,COMMAND): COMMAND's output goes to the target, which is
 # kept only where COMMAND passed. A failed log is shown and left as .failed.
@@ -133,6 +133,15 @@ $(ECO_HOTSPOT).status: $(ECO_HOTSPOT).sha256
 hotspot-power-eco1: $(ECO_HOTSPOT).status
 	@grep -qx 0 $< || { rm -f $<; echo "hot-spot run failed, see build/signoff_$(ECO_LEVEL)-hotspot.log"; false; }
 
+# PICTURE
+# The 208 new cells (named eco1_*) in the north band around u_config, the
+# window that holds them all, beside the release's picture in doc/. The GUI
+# waits for input after an error in its script, so a time-out ends it.
+picture-eco1: doc/$(ECO_LEVEL).png
+doc/$(ECO_LEVEL).png: $(ECO_LAYOUT) $(TILE_BUILD)/views/omu_tile.lef scripts/eco_picture.tcl
+	DEF=$< AREA="110 160 380 185.49" HIGHLIGHT="eco1_*" WIDTH=1600 OUT=$@ QT_QPA_PLATFORM=offscreen timeout 600 \
+	    openroad -gui -no_splash scripts/eco_picture.tcl > $(ECO_BUILD)/picture.log 2>&1
+
 # IR MAPS
 # Beside the release's pictures in doc/, named after the level.
 ir-maps-eco1:
@@ -154,6 +163,15 @@ handoff-eco1: $(HANDOFF_ECO)/SHA256SUMS
 
 # make handoff writes and reads back both revisions' views.
 handoff: handoff-eco1
+
+# How the top's timing models moved from release 1.0 to revision 1.1, per
+# corner, for the chip team (doc/integration.rst).
+HANDOFF_ECO_DIFFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ECO_WORK)/liberty_diff_$(corner).txt)
+handoff-eco1: $(HANDOFF_ECO_DIFFS)
+$(HANDOFF_ECO_WORK)/liberty_diff_%.txt: $(HANDOFF_TOP)/omu_%.lib $(HANDOFF_ECO)/omu_%.lib scripts/liberty_diff.py
+	@mkdir -p $(@D)
+	python3 scripts/liberty_diff.py $(HANDOFF_TOP)/omu_$*.lib $(HANDOFF_ECO)/omu_$*.lib > $@.new && mv $@.new $@
+	cat $@
 
 $(HANDOFF_WORK)/$(ECO_LEVEL).source: $(HANDOFF_ECO_LAYOUT) $(HANDOFF_SIGNOFF)/$(ECO_LEVEL)/report.json scripts/handoff_source.py
 	@mkdir -p $(@D)
