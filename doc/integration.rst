@@ -10,7 +10,8 @@ the settings are reached over APB4 on ``pclk`` at 100 MHz, asynchronous to
 off as well, for flat analysis and because the top's netlist instantiates
 the tile.
 
-Revision 1.1 (below) changes the registers only. The views are those of
+Revision 1.1 (below) changes the registers only, and its views stand
+beside the release's. The views described after it are those of
 the signed-off layouts of release 1.0, built by one
 clean ``make signoff`` and ``make handoff`` at commit 7e7f4af (tile run 6
 and top run 6, ``runs/release-1.0.rst``). Every figure below names the run
@@ -41,14 +42,53 @@ chip team sees these changes:
      - 1618 flops
      - 1652 flops
 
-The top's pins, their order and shapes, the outline, the power grid and the
-tile places are those of release 1.0, which the sign-off's frozen check
-confirms on the ECO layout (ECO runs 1 and 2), so the pins of revision
-1.1's abstract are the release's. Its timing models, netlists, SPEF and activity come from the
-ECO layout and its sign-off run, through ``make handoff-eco1`` into
-``build/handoff/omu-eco1`` with the same file names as the release's. They
-are handed off once revision 1.1 is signed off, which it is not yet
-(``runs/omu-eco1.rst``); until then the views below are release 1.0's.
+Revision 1.1 is signed off (ECO run 3, one ``make signoff`` from a clean
+clone of commit b58c4d0, ``runs/omu-eco1.rst``). The top's pins, their
+order and shapes, the outline, the power grid and the tile places are those
+of release 1.0, which the sign-off's frozen check confirms on the ECO layout,
+and ``omu.lef`` of revision 1.1 is the same file as the release's. The
+tile's views are the release's. ``make handoff`` writes revision 1.1's top
+views from the ECO layout and its sign-off run into
+``build/handoff/omu-eco1``, with the same file names as the release's and
+read back as they are; after ECO run 3 it passed in 539 s.
+
+What moved in the top's views, release 1.0 to revision 1.1, from that build
+(``build/handoff/work/omu-eco1/liberty_diff_*.txt``; each arc compared at
+its table's smallest slew and load):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change
+   * - ``omu.lef``
+     - none
+   * - ``omu.func.sdc``, ``omu.shift.sdc``
+     - the port budgets of ``clk`` are written against another register,
+       the one whose arrival lies nearest the tree's mean, which moved by
+       0.3 to 0.5 ps; the budgets themselves are unchanged
+   * - ``omu_*.lib``: ``clk`` to ``call_valid[0]``, rising
+     - SS 673.0 to 692.4 ps, TT 502.3 to 514.8 ps, FF 404.4 to 413.0 ps
+       (``call_valid[1]`` a little less), since the call count's gates load
+       these nets
+   * - ``omu_*.lib``: setup and hold of ``call_ready[0]``
+     - setup SS 30.4 to 54.9 ps, TT 3.4 to 19.1 ps, FF -9.6 to 1.4 ps; hold
+       SS 270.3 to 249.3 ps, TT 212.9 to 199.5, FF 179.5 to 170.1
+       (``call_ready[1]`` a little less)
+   * - ``omu_*.lib``: ``pclk`` to ``apb_prdata[7]``, falling
+     - SS 442.7 to 456.7 ps, TT 329.0 to 340.4 ps, FF 262.8 to 272.8 ps, from
+       the count's tap on address bit 7
+   * - ``omu_*.lib``: minimum pulse width of ``clk``, low
+     - SS 143.6 to 161.4 ps, TT 99.4 to 110.9 ps, FF 83.9 to 86.1 ps
+   * - ``omu_*.lib``: clock tree paths
+     - at most +1.4 ps
+   * - netlists, SPEF, activity, IR maps
+     - those of the ECO layout (208 cells added, 274 nets rerouted)
+
+Every other arc moved less. The sign-off of revision 1.1 passed with the
+release's port budgets, but a chip that timed its call ports or
+``apb_prdata`` against release 1.0's models with little margin should time
+them again with revision 1.1's.
 
 Views
 -----

@@ -272,3 +272,34 @@ blocks break, and area the placed cell area with the utilisation.
      - 0
      - 8,069 um2
      - ``omu-eco1.rst``
+   * - tile 8
+     - ``omu_tile``
+     - release 1.0 again, in ECO run 3's build at b58c4d0, sign-off PASS
+     - +64.4
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 4,658 um2
+     - ``omu-eco1.rst``
+   * - top 8
+     - ``omu``
+     - release 1.0 again, in ECO run 3's build, sign-off PASS
+     - +42.7
+     - 0
+     - +7.0 (FF)
+     - 0 edges short
+     - 0
+     - 8,043 um2, 50.1%
+     - ``omu-eco1.rst``
+   * - ECO 3
+     - ``omu`` revision 1.1
+     - ECO on top 8's final DEF at b58c4d0, sign-off PASS (all three levels
+       in one ``make signoff``); IR 0.78% / 1.24%, 61.71 mW
+     - +36.3
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 8,069 um2
+     - ``omu-eco1.rst``

@@ -1,38 +1,47 @@
-Revision 1.1: the CALL_COUNT ECO on release 1.0's top (ECO runs 1 and 2)
+Revision 1.1: the CALL_COUNT ECO on release 1.0's top (ECO runs 1 to 3)
 =========================================================================
 
 Revision 1.1 adds ``CALL_COUNT`` at 0x034 and sets ``ID`` to 0x4F4D0101
 (``doc/interface.rst``). The change reaches the layout as a functional ECO on
 release 1.0's final top DEF (after its ECO, closing route and tap trim),
-which stays as it is and is rebuilt by ``make``. The records below come from
-one build folder, made from a fresh clone with an empty build folder on the
-developer's machine with 15 cores.
+which stays as it is and is rebuilt by ``make``. Each run below started from
+a fresh clone with an empty build folder on the developer's machine with 15
+cores.
 
+* ECO run 3, the sign-off of revision 1.1: ``make signoff
+  SIGNOFF_FLAGS=--record`` from a fresh clone of commit b58c4d0, 118 minutes
+  (22:36 to 00:34 UTC), exit 0. It rebuilt release 1.0 and signed it off
+  again (tile run 8 and top run 8, SIGNOFF PASS, every figure that of runs
+  6), made the ECO and signed it off: ``SIGNOFF PASS omu-eco1: 29 passed;
+  not applicable: lock, antenna, rebuilt, faults, record``. Every own check
+  passed on both top layouts, revision 1.1's hot-spot run among them.
+  ``signoff/pending`` is empty.
+* After it, in the same folder at commit e2e8c84, ``make handoff`` wrote and
+  read back the views of the tile, release 1.0's top and revision 1.1's top
+  in 539 s, exit 0. The release's views equal those of the release build
+  byte for byte, but for the date stamps in the GDS and SPEF headers.
+* The lock check reads a locked copy that lies beside the working tree and
+  not beside a clone, so the clone's runs give it as not applicable. Run
+  alone in the working tree (``signoff run --only lock``) at the commit that
+  records run 3, it passed for ``omu`` and ``omu-eco1``: 0 of 33 locked files
+  missing or changed.
 * ECO run 1: ``make signoff SIGNOFF_FLAGS=--record`` at commit 783c60a, 154
-  minutes (18:55 to 21:29). It rebuilt release 1.0 and signed it off again
-  (tile run 7 and top run 7, SIGNOFF PASS, every figure that of runs 6), made
-  the ECO and ran its sign-off. That ended SIGNOFF FAIL on one goal, 274 nets
-  rerouted against 272, because the goal had left out the nets of the two
-  hold buffers; the other 28 checks passed. One own check, the scan shift of
-  the ECO layout, stopped when the C++ compiler crashed with a bus error while
-  it built the netlist's model; the other own checks passed.
+  minutes. It signed off release 1.0 again (tile run 7 and top run 7, every
+  figure that of runs 6), made the same ECO layout as run 3, and ended
+  SIGNOFF FAIL on one goal, 274 nets rerouted against 272, because the goal
+  had left out the nets of the two hold buffers; the other 28 checks passed.
+  The scan shift of the ECO layout stopped when the C++ compiler crashed
+  with a bus error while it built the netlist's model; the other own checks
+  passed.
 * ECO run 2: at commit bbc6fc0, which counts those two nets in the goal and
   adds the held call lanes to the bench's ``backpressure`` run (mutant 11,
   below), the sign-off of ``omu-eco1`` and the failed check were run again in
-  the same folder, by hand: ``signoff run -j 11 --record
-  signoff/omu-eco1.toml`` and ``make scan-check-eco1 bench-4state-eco1
-  hotspot-power-eco1``. ``make signoff`` itself would have signed off the
-  tile and the release top again, because their runs hash every file of
-  ``tb/`` and the bench README had changed. The layout, its GDS and every
-  netlist are those of run 1.
-* Run 2 started while the tile's run folder was empty, after a second ``make
-  signoff`` had been stopped (see the last section). Its levels check failed
-  (no run of the tile had judged the tile's GDS), and its power and IR checks
-  counted the tiles with their Liberty power alone (23.8 mW in all) and
-  passed on that. Run 2 ended SIGNOFF FAIL on levels, with the other 28
-  checks passing, goals included. A rerun of power and IR alone, with tile
-  run 6's folder copied in, counted the tiles in the same way, since run 6
-  judged another file of the same tile layout, and was stopped.
+  run 1's folder by hand. It started while the tile's run folder was empty,
+  after a second ``make signoff`` had been started and stopped, so its
+  levels check failed (no run of the tile had judged the tile's GDS) and its
+  power and IR checks counted the tiles with their Liberty power alone
+  (23.8 mW in all). Run 2 ended SIGNOFF FAIL on levels, with the other 28
+  checks passing, goals included.
 
 The stage
 ---------
@@ -74,7 +83,8 @@ order:
 What the frozen check saw
 -------------------------
 
-Run 2 (``build/signoff/omu-eco1/report.json``)::
+ECO run 3 (``build/signoff_omu-eco1.log`` and
+``build/signoff/omu-eco1/report.json``)::
 
     PASS  frozen       5 of 5 items passed
             pass ports: 0 changes
@@ -95,16 +105,17 @@ to the new cells, and the rest came back in place.
 Release 1.0 against revision 1.1
 --------------------------------
 
-Sign-off and own checks of release 1.0's top in this build (top run 7)
-against revision 1.1's (ECO runs 1 and 2, which share the layout). Top run 7
-repeats every figure of top run 6.
+Sign-off and own checks of release 1.0's top (top run 8) against revision
+1.1's (ECO run 3), both from ECO run 3's build. Top run 8 repeats every
+figure of top run 6, and ECO run 3 every figure that runs 1 and 2 measured on
+the same layout.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.0, top run 7
-     - revision 1.1, ECO runs 1 and 2
+     - release 1.0, top run 8
+     - revision 1.1, ECO run 3
    * - setup WNS (SS)
      - +42.7 ps
      - +36.3 ps
@@ -113,11 +124,10 @@ repeats every figure of top run 6.
      - +6.0 ps
    * - power in the workload run (TT)
      - 62.196 mW
-     - 61.709 mW (run 1; run 2's 23.8 mW leaves the tiles out)
+     - 61.709 mW
    * - IR drop, VDD / VSS
      - 0.79% (5.54 mV) / 1.26% (8.81 mV)
-     - not judged: run 1's figures were not kept, and run 2 left the tiles'
-       power out (above)
+     - 0.78% (5.44 mV) / 1.24% (8.67 mV), limit 2.1%
    * - hot spot: power, IR drop VDD / VSS
      - 92.588 mW, 0.94% / 1.73% (12.10 mV)
      - 92.683 mW, 0.94% / 1.73% (12.10 mV)
@@ -149,8 +159,8 @@ repeats every figure of top run 6.
      - 38 at the top, chain 32 of 1652 flops
    * - mutants (all, control)
      - 96.7%, 95%; survivors 0 and 100
-     - 96.7%, 95%; survivors 0 and 100 (run 2); coverage 98.6% of lines and
-       97.5% of branches
+     - 96.7%, 95%; survivors 0 and 100; coverage 98.6% of lines and 97.5%
+       of branches
    * - DRC, LVS
      - clean, clean
      - clean, clean
@@ -172,6 +182,69 @@ window. The patched bench's workload run is 60 cycles longer
 (``bench_cycles`` 1953 against 1893), as its counter checks read
 ``CALL_COUNT`` too. Whether that moves the traffic in the window, or the new
 cells change the activity, was not traced.
+
+The IR maps of revision 1.1 per rail, from ECO run 3's virus run and its
+hot-spot run, are ``doc/omu-eco1_VDD.png``, ``doc/omu-eco1_VSS.png`` and
+``doc/omu-eco1_hotspot_*.png`` (``make ir-maps-eco1``). The commits after
+b58c4d0 change no input of the sign-off runs: they add the picture, the
+models' comparison and these records.
+
+The new cells, marked in the north band around ``u_config``
+(``doc/omu-eco1.png``, ``make picture-eco1``):
+
+.. image:: ../doc/omu-eco1.png
+   :width: 800
+
+Hand-off views of revision 1.1
+------------------------------
+
+``make handoff`` after ECO run 3 compared the top's views of the two
+revisions (``build/handoff/work/omu-eco1/liberty_diff_*.txt``, written by
+``scripts/liberty_diff.py``, which compares each arc at the first entry of
+its table, the smallest slew and load):
+
+* The abstract ``omu.lef`` is the same file as release 1.0's.
+* The SDC of each mode differs only in the register against which the port
+  budgets of ``clk`` are written: the one whose arrival lies nearest the
+  tree's mean, which the new flops moved by 0.3 to 0.5 ps (mean insertion
+  428.6 ps at SS, 321.0 at TT, 260.1 at FF, against 428.1, 320.6 and 259.8).
+* The timing models have the same 6,286 arcs. The largest changes are at the
+  call ports, whose nets now also feed the two gates that count calls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc (smallest slew and load)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to ``call_valid[0]``, rising
+     - 673.0 to 692.4 ps
+     - 502.3 to 514.8 ps
+     - 404.4 to 413.0 ps
+   * - setup of ``call_ready[0]``, rising
+     - 30.4 to 54.9 ps
+     - 3.4 to 19.1 ps
+     - -9.6 to 1.4 ps
+   * - hold of ``call_ready[0]``, rising
+     - 270.3 to 249.3 ps
+     - 212.9 to 199.5 ps
+     - 179.5 to 170.1 ps
+   * - ``pclk`` to ``apb_prdata[7]``, falling (the address bit 7 tap)
+     - 442.7 to 456.7 ps
+     - 329.0 to 340.4 ps
+     - 262.8 to 272.8 ps
+   * - minimum pulse width of ``clk``, low
+     - 143.6 to 161.4 ps
+     - 99.4 to 110.9 ps
+     - 83.9 to 86.1 ps
+   * - clock tree paths (insertion in the model)
+     - at most +1.4 ps
+     - at most +0.9 ps
+     - at most +0.8 ps
+
+Every other arc moved less. The sign-off of revision 1.1 passed with these
+port budgets unchanged (``constraints/omu.func.sdc``).
 
 
 ECO trials
@@ -256,20 +329,19 @@ What failed or went unchecked
 
 * ECO run 1 failed its goal for rerouted nets (274 against 272): the goal
   was miscounted, not the route. Commit bbc6fc0 counts the hold buffers'
-  nets, and run 2 passes it.
+  nets, and runs 2 and 3 pass it.
 * The scan shift of the ECO layout did not run in run 1, as the C++ compiler
-  crashed with a bus error building the model (the release's shift check,
-  built beside it, passed). It passed in run 2.
-* Revision 1.1 is not signed off. No single uninterrupted ``make signoff``
-  gave SIGNOFF PASS for all three levels: run 1 signed off the tile and the
-  release top and failed revision 1.1's miscounted goal, and run 2, by hand
-  in the same folder, failed levels and left the tiles' power out of its
-  power and IR checks. A second ``make signoff`` was started and stopped after a minute,
-  when it began to sign off the tile again for the README change; that
-  emptied the tile's run folder of run 7 and those of the two release hot
-  spots, whose results stand in run 1's log. For ``make handoff`` and the
-  IR rerun, those folders were taken from the release build (tile run 6 and
-  its hot spots), whose tile and top DEFs are byte-identical to runs 7's.
+  crashed with a bus error building the model, while the release's shift
+  check was built beside it. Both checks then wrote and read one shared copy
+  of the cell models in the build folder, so one could read the file while
+  the other rewrote it. This cause was found by reading the script, not
+  reproduced. Since b58c4d0 each check writes its own copy in its work
+  folder, and in run 3 both ran side by side and passed.
+* Run 2 failed levels and left the tiles' power out of power and IR: a
+  second ``make signoff``, started and stopped after a minute when it began
+  to sign off the tile again for a README change, had emptied the tile's
+  run folder. Since b58c4d0 the notes of ``tb/`` and ``models/`` are no
+  longer inputs of any level's run.
 * The clear of ``CALL_COUNT`` takes effect in a ``clk`` cycle that the ports
   do not show, so the bench bounds it by the access's window. A clear one
   cycle early or late inside that window would pass (``tb/README.rst``).
@@ -282,12 +354,9 @@ What failed or went unchecked
   developer's build folder, left mutant 11 alive, though the ``calls`` run
   catches it when it is run by hand on seeds 1 to 3. Why the check's run of
   it passed was not traced. The held call lanes of ``backpressure`` now
-  catch it directly; a second run of the check alone, with that bench, left
-  only 0 and 100. Run 1's own survivors were not kept, as run 2 emptied its
-  folder.
-* ``make handoff-eco1`` was not run: revision 1.1 has no passing sign-off
-  run for it to hand off. ``make handoff`` for release 1.0 passed in this
-  folder, with Liberty models byte-identical to those of the release build.
-* The static IR drop of the virus run was not judged for revision 1.1. The
-  hot-spot run, which sets each tile's power explicitly, gives 1.73% on VSS
-  and 0.94% on VDD, as for release 1.0.
+  catch it directly, and runs 2 and 3 left only mutants 0 and 100, the
+  release's two survivors.
+* The ECO's taps on the call ports and on address bit 7 move the top's
+  timing models by up to 24 ps (above). Sign-off and the flat check pass
+  with the release's port budgets; whether the chip's own paths to those
+  ports keep their margin is for the chip's timing with the new models.
