@@ -27,9 +27,10 @@ cores.
   missing or changed.
 * ECO run 1: ``make signoff SIGNOFF_FLAGS=--record`` at commit 783c60a, 154
   minutes. It signed off release 1.0 again (tile run 7 and top run 7, every
-  figure that of runs 6), made the same ECO layout as run 3, and ended
-  SIGNOFF FAIL on one goal, 274 nets rerouted against 272, because the goal
-  had left out the nets of the two hold buffers; the other 28 checks passed.
+  figure that of runs 6), made the same ECO layout as run 3 (its final DEF
+  byte-identical), and ended SIGNOFF FAIL on one goal, 274 nets rerouted
+  against 272, because the goal had left out the nets of the two hold
+  buffers; the other 28 checks passed.
   The scan shift of the ECO layout stopped when the C++ compiler crashed
   with a bus error while it built the netlist's model; the other own checks
   passed.
@@ -352,10 +353,16 @@ What failed or went unchecked
   nets to the LEF's spacing and passes.
 * A run of the mutants check alone on the patched RTL of 783c60a, in the
   developer's build folder, left mutant 11 alive, though the ``calls`` run
-  catches it when it is run by hand on seeds 1 to 3. Why the check's run of
-  it passed was not traced. The held call lanes of ``backpressure`` now
-  catch it directly, and runs 2 and 3 left only mutants 0 and 100, the
-  release's two survivors.
+  caught it when run by hand on seeds 1 to 3. Traced after ECO run 3, by the
+  same check alone (``signoff run --only mutants``) in a clone of 783c60a:
+  mutant 11 survived again, and its netlist (``mutants/mutated.v``) shows
+  that it holds ``advance && valid[lane]`` at 1 for one lane of
+  ``u_tile7.u_decide`` only, lane 1. The copy run by hand had held the term
+  at 1 for both lanes of tile 7, a stronger fault, which the ``calls`` run
+  catches; the one-lane fault left every run of that bench passing
+  (``mutants/runs/11.log``: ``calls`` seed 1, BENCH PASS). The held call
+  lanes of ``backpressure`` since bbc6fc0 catch the one-lane fault, and runs
+  2 and 3 left only mutants 0 and 100, the release's two survivors.
 * The ECO's taps on the call ports and on address bit 7 move the top's
   timing models by up to 24 ps (above). Sign-off and the flat check pass
   with the release's port budgets; whether the chip's own paths to those
