@@ -1,12 +1,18 @@
 Revision 1.1: the CALL_COUNT ECO on release 1.0's top (ECO runs 1 to 3)
 =========================================================================
 
-Revision 1.1 adds ``CALL_COUNT`` at 0x034 and sets ``ID`` to 0x4F4D0101
-(``doc/interface.rst``). The change reaches the layout as a functional ECO on
-release 1.0's final top DEF (after its ECO, closing route and tap trim),
-which stays as it is and is rebuilt by ``make``. Each run below started from
-a fresh clone with an empty build folder on the developer's machine with 15
-cores.
+Revision 1.1 adds ``CALL_COUNT`` at 0x034, which counts the shader calls
+accepted at ``call_*`` as ``RESULT_COUNT`` counts results, and sets ``ID`` to
+0x4F4D0101 (``doc/interface.rst``). Nothing else changes. The tile keeps
+release 1.0's layout and views, and the top keeps its ports, pins, outline,
+grid and tile places. The change is a patch under ``eco/`` to copies of
+``rtl/`` and ``tb/`` in the build folder, because the release's RTL is
+frozen. It reaches the layout as a functional ECO on release 1.0's final top
+DEF (after its ECO, closing route and tap trim), which stays as it is and is
+rebuilt by ``make``. The sign-off configuration is ``signoff/omu-eco1.toml``,
+and ``doc/building.rst`` gives the steps that build either revision. Each run
+below started from a fresh clone with an empty build folder on the
+developer's machine with 15 cores.
 
 * ECO run 3, the sign-off of revision 1.1: ``make signoff
   SIGNOFF_FLAGS=--record`` from a fresh clone of commit b58c4d0, 118 minutes
@@ -162,9 +168,13 @@ the same layout.
      - 96.7%, 95%; survivors 0 and 100
      - 96.7%, 95%; survivors 0 and 100; coverage 98.6% of lines and 97.5%
        of branches
-   * - DRC, LVS
-     - clean, clean
-     - clean, clean
+   * - DRC, LVS, equivalence
+     - clean, clean; equal to release 1.0's RTL
+     - clean, clean; equal to the patched RTL and its synthesis
+   * - cells added, removed, moved; nets rerouted
+     - (none)
+     - 208, 0, 0 (the patch's 206 cells and two hold buffers); 274 (its 209
+       new nets and 65 old ones)
    * - throughput (workload)
      - 8.0 hits a cycle
      - 8.0 hits a cycle

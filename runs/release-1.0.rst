@@ -1,15 +1,30 @@
 Release build: tile run 6 and top run 6
 =======================================
 
-One uninterrupted ``make signoff SIGNOFF_FLAGS=--record`` and then
-``make handoff``, from a fresh clone of commit 7e7f4af with an empty build
-folder (a real folder on the build disk, no link), on the developer's
-machine with 15 cores and nothing else running. Its design, constraints and
-flow files are those of 7bef6c4: the commits between change documents, the
-notes under ``tools/`` and one comment in ``flow/omu/eco.tcl``.
+Release 1.0 is commit 7e7f4af. Its design, constraints and flow files are
+those of 7bef6c4, and the commits between change documents, the notes under
+``tools/`` and one comment in ``flow/omu/eco.tcl``. The release build was one
+uninterrupted ``make signoff SIGNOFF_FLAGS=--record`` and then ``make
+handoff``, from a fresh clone of 7e7f4af with an empty build folder (a real
+folder on the build disk, no link), on the developer's machine with 15 cores
+and nothing else running. Together they took 112 minutes.
 
-``make signoff`` ended with exit 0 after 6,327 s (105 minutes), and
-``make handoff`` with exit 0 after 389 s. Together: 112 minutes.
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - ``make signoff SIGNOFF_FLAGS=--record``
+     - exit 0: tile SIGNOFF PASS (tile run 6), top SIGNOFF PASS (top run 6),
+       both hot-spot runs pass, every own check passes; ``runs/signoff.csv``
+       rewritten unchanged
+     - 6,327 s (105 minutes): tile layout 1 minute, tile sign-off 40 minutes
+       beside the top's layout (28), top sign-off 57, own checks 8
+   * - ``make handoff``
+     - exit 0: every view of both levels written and read back (18 files a
+       level, listed with their hashes in each SHA256SUMS)
+     - 389 s (6.5 minutes)
 
 Timeline
 --------
@@ -205,3 +220,27 @@ at 6a140ae, top run 5 redone from the ECO at 7bef6c4 in a copy of that
 build folder). This build needed neither part: from an empty folder, one
 ``make signoff`` signed off both levels and passed every own check, and
 ``make handoff`` built and read back every view.
+
+What is closed with the release:
+
+* One uninterrupted ``make signoff`` from an empty build folder signs off
+  both levels and passes every own check, and ``make handoff`` after it
+  builds and reads back every view (this build, 112 minutes).
+* The top's clock tree matches by structure. It has three roots with one
+  arm each and twelve taps, each behind the same four cells and wire lengths
+  on M6 and M7, so the taps stay within 3.6 ps at SS, TT and FF after a trim
+  judged at all three corners. Each tile clock pin is driven alike from its
+  tap, and the band registers are delayed to the tiles' flops, so flat
+  timing across the hierarchy passes in both modes (``omu-4.rst``).
+* The constraints hold at every stage. The tiles' scan outputs are held at 0
+  by case analysis in ``func`` rather than named by a false path, so the
+  early run on the synthesized top passes with the tile's views built, and
+  CI builds the views before that run (``ci.rst``).
+* The ECO closes on its own. Hold at the port slices and slew on long nets
+  are mended by scripted edits, and the closing route found nothing to
+  open, so its rip-up loop did not run (top runs 4 to 6).
+* Both levels are signed off on the hot-spot window on the final layouts,
+  with IR maps per rail in ``doc/``.
+* Every mutant that survives is shown equivalent in ``tb/README.rst``.
+* CI passes in 918 s on the developer's machine, under the 20 minutes aimed
+  at (``ci.rst``).

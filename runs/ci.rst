@@ -1,0 +1,65 @@
+CI runs
+=======
+
+``make ci`` (called by ``.ci/run``) builds the tile through its timing views
+and the top through synthesis, and runs beside that flow the sign-off
+command's function checks, mutants and early runs of both levels. The
+mutants of each level run in a sign-off run of their own, so that their
+single-core bench build never waits behind the other checks, and every
+other step runs at a lower priority. The constraints hold at every stage, so
+the early run on the synthesized top passes with the tile's views built, and
+CI builds those views before that run.
+
+Release 1.0 at 7bef6c4
+----------------------
+
+From a clean clone at 7bef6c4 with an empty ``HOME``, on 15 cores with only
+the hand-off's single-thread read-backs beside it in its first minutes, CI
+passed in 918 s on the developer's machine, under the 20 minutes aimed at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - ended at
+   * - mutants-top
+     - 918 s
+     - 918 s
+   * - mutants-tile
+     - 640 s
+     - 640 s
+   * - function-top (design, bench, coverage of the top)
+     - 596 s
+     - 596 s
+   * - function-tile
+     - 574 s
+     - 574 s
+   * - early-tile, after the tile's placement
+     - 408 s
+     - 436 s
+   * - early-top, after the tile's views
+     - 233 s
+     - 416 s
+   * - views-tile
+     - 155 s
+     - 183 s
+   * - synthesis, placement, gate netlist, floorplan check and equivalence
+       of the tile
+     - 44 s together
+     - 44 s
+
+The top's mutants are the longest chain: their bench build compiles one
+testbench unit on a single core, and the mutant runs follow it. Beside a
+whole sign-off run of the top, the same CI took 1702 s.
+
+Revision 1.1 at bbc6fc0
+-----------------------
+
+CI also applies revision 1.1's patch, synthesizes the patched RTL and the
+patch module (``synth-eco1``, 9 s) and runs the design, bench and coverage
+checks of the patched RTL (``function-eco1``). The patched RTL's mutants run
+only in ``make signoff``, since a third mutant run would take CI past 20
+minutes. From a clean clone at bbc6fc0 with an empty ``HOME``, at low
+priority beside a sign-off run of revision 1.1, CI passed in 673 s, with
+``function-eco1`` ending at 579 s.
