@@ -43,7 +43,7 @@ $(eval $(call content_stamp,$(TILE_BUILD)/synth/inputs.sha256,$(TILE_SYNTH_INPUT
 $(TILE_BUILD)/synth/synth.v: $(TILE_BUILD)/synth/inputs.sha256
 	$(call synthesize,omu_tile,$(TILE_BUILD)/synth,constraints/omu_tile.func.sdc,$(RTL))
 
-TILE_SETUP := $(FLOW_LIB) flow/omu_tile/setup.tcl constraints/omu_tile.func.sdc
+TILE_SETUP := $(FLOW_LIB) flow/levels.tcl flow/omu_tile/setup.tcl constraints/omu_tile.func.sdc
 TILE_FLOORPLAN_INPUTS := $(TILE_BUILD)/synth/synth.v $(TILE_SETUP) flow/omu_tile/floorplan.tcl flow/omu_tile/pdn.tcl
 TILE_PLACE_INPUTS := $(TILE_BUILD)/floorplan.odb $(TILE_SETUP) flow/omu_tile/place.tcl
 TILE_CTS_INPUTS := $(TILE_BUILD)/place.odb $(TILE_SETUP) flow/omu_tile/cts.tcl
@@ -74,7 +74,7 @@ $(eval $(call content_stamp,$(TOP_BUILD)/synth/inputs.sha256,$(TOP_SYNTH_INPUTS)
 $(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth/inputs.sha256
 	$(call synthesize,omu,$(TOP_BUILD)/synth,constraints/omu.func.sdc,$(RTL),omu_tile)
 
-TOP_SETUP := $(FLOW_LIB) flow/omu/setup.tcl constraints/omu.func.sdc $(TILE_VIEWS)
+TOP_SETUP := $(FLOW_LIB) flow/levels.tcl flow/omu/setup.tcl constraints/omu.func.sdc $(TILE_VIEWS)
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/synth.v $(TOP_SETUP) flow/omu/floorplan.tcl flow/omu/pdn.tcl
 TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.odb $(TOP_SETUP) flow/omu/place.tcl
 TOP_CTS_INPUTS := $(TOP_BUILD)/place.odb $(TOP_SETUP) flow/omu/cts.tcl
@@ -201,8 +201,17 @@ doc/omu.png: $(TOP_BUILD)/final.def $(TILE_VIEWS) scripts/layout_picture.tcl
 SIGNOFF_FLAGS ?=
 SIGNOFF_TILE_CORES ?= 6
 SIGNOFF_TOP_CORES ?= 11
-.PHONY: signoff-runs
+.PHONY: signoff-runs signoff-release
+
+# make signoff signs off both speed grades, one after the other: release 1.0
+# and revision 1.1 at 1.0 GHz here, the 1.1 GHz grade in grade.mk. Each
+# target can also run alone, from its own clean checkout.
 signoff:
+	-$(MAKE) signoff-release; echo $$? > build/signoff.release
+	-$(MAKE) signoff-1100; echo $$? > build/signoff.1100
+	! cat build/signoff.release build/signoff.1100 | grep -qv '^0$$'
+
+signoff-release:
 	@mkdir -p build/signoff
 	@for level in omu_tile omu omu-eco1; do \
 	    grep -qx 0 build/signoff/$$level.status 2> /dev/null || rm -f build/signoff/$$level.status; \
@@ -270,3 +279,4 @@ FORCE:
 include ci.mk
 include handoff.mk
 include eco1.mk
+include grade.mk

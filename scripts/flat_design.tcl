@@ -3,7 +3,9 @@ source flow/lib/platform.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set tiles [lmap index {0 1 2 3 4 5 6 7} {string cat u_tile $index}]
-foreach file [list $::env(TILE_NETLIST) $::env(TOP_NETLIST) $::env(TILE_SPEF) $::env(TOP_SPEF) constraints/omu.$mode.sdc] {
+set level [expr {[info exists ::env(SDC_LEVEL)] ? $::env(SDC_LEVEL) : "omu"}]
+set sdc constraints/$level.$mode.sdc
+foreach file [list $::env(TILE_NETLIST) $::env(TOP_NETLIST) $::env(TILE_SPEF) $::env(TOP_SPEF) $sdc] {
     if {![file readable $file]} {
         error "missing $file"
     }
@@ -25,7 +27,7 @@ read_spef $::env(TOP_SPEF)
 
 # The port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
-read_sdc constraints/omu.$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # A tile that failed to link or a mode without clocks would time nothing and

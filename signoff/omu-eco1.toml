@@ -5,6 +5,10 @@ design = "designs/omu-eco1.json"
 # Revision 1.1: release 1.0's top with the CALL_COUNT change made as an ECO
 # on its final layout (flow/omu/eco1.tcl). Synthesis of the patched RTL gives
 # the netlist that equivalence compares against.
+[vars]
+tile = "omu_tile"
+constraints = "omu"
+
 [files]
 synth = "build/omu-eco1/synth/synth.v"
 def = "build/omu-eco1/final.def"

@@ -1,19 +1,21 @@
 # TILES
+# Each top names its tile's level and its own constraints in [vars].
 [[macro]]
 name = "omu_tile"
-lef = "build/omu_tile/views/omu_tile.lef"
-gds = "build/omu_tile/omu_tile.gds"
-lib = { slow = "build/omu_tile/views/omu_tile_ss.lib", typical = "build/omu_tile/views/omu_tile_tt.lib", fast = "build/omu_tile/views/omu_tile_ff.lib" }
+lef = "build/$tile/views/omu_tile.lef"
+gds = "build/$tile/omu_tile.gds"
+lib = { slow = "build/$tile/views/omu_tile_ss.lib", typical = "build/$tile/views/omu_tile_tt.lib", fast = "build/$tile/views/omu_tile_ff.lib" }
+report = "build/signoff/$tile/report.json"
 
 # MODES
 
 [[mode]]
 name = "func"
-sdc = ["constraints/omu.func.sdc"]
+sdc = ["constraints/$constraints.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/omu.shift.sdc"]
+sdc = ["constraints/$constraints.shift.sdc"]
 
 # TEST PORT BUDGETS
 [[timing.port]]

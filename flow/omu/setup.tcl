@@ -2,8 +2,10 @@ source flow/lib/platform.tcl
 source flow/lib/scan.tcl
 
 set build $::env(BUILD)
-set func_sdc constraints/omu.func.sdc
-set tile_views build/omu_tile/views
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "omu"}]
+set func_sdc constraints/$level.func.sdc
+set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/omu_tile/views"}]
+source flow/levels.tcl
 set tiles [lmap index {0 1 2 3 4 5 6 7} {string cat u_tile $index}]
 
 proc read_tile_views {lef {corners SS}} {

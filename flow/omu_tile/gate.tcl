@@ -4,11 +4,11 @@ source flow/lib/gate.tcl
 read_platform 0
 read_db $build/place.odb
 
-foreach sdc {constraints/omu_tile.func.sdc constraints/omu_tile.shift.sdc} {
+foreach sdc [list $func_sdc constraints/$level.shift.sdc] {
     read_sdc_strict $sdc
     check_constrained
 }
 check_placement
 check_blocks
 check_supplies {VDD VSS}
-puts "gate: omu_tile placement passed"
+puts "gate: $level placement passed"
