@@ -22,7 +22,7 @@ CI_LOG := build/ci
 CI_MUTANT_STEPS := mutants-top mutants-tile
 CI_OTHER_STEPS := function-top function-tile function-eco1 synth-tile synth-top synth-eco1 place-tile views-tile \
 	gate-tile netlist-tile equiv-tile floorplan early-tile early-top
-CI_STEPS := $(CI_MUTANT_STEPS) $(CI_OTHER_STEPS)
+CI_STEPS = $(CI_MUTANT_STEPS) $(CI_OTHER_STEPS)
 
 .PHONY: ci gate-tile equiv-tile check-floorplan-ci $(addprefix ci-,$(CI_STEPS))
 

@@ -115,4 +115,36 @@ build/signoff/$(GRADE_TOP).status: build/signoff/$(GRADE_TOP).sha256 $(GRADE_TOP
 	signoff run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) signoff/$(GRADE_TOP).toml > build/signoff_$(GRADE_TOP).log 2>&1; echo $$? > $@
 	tail -n 3 build/signoff_$(GRADE_TOP).log
 
+
+# CI
+# The grade's tile through its views, with the early run of its placement,
+# and the grade's top through synthesis, with its early run, which reads the
+# grade's tile views. The release's top floorplan, which only the frozen
+# check reads, is not built in CI.
+GRADE_CI_STEPS := synth-tile-1100 place-tile-1100 views-tile-1100 early-tile-1100 synth-top-1100 early-top-1100
+CI_OTHER_STEPS += $(GRADE_CI_STEPS)
+.PHONY: $(addprefix ci-,$(GRADE_CI_STEPS))
+
+ci-synth-tile-1100: $(GRADE_TILE_BUILD)/synth/synth.v
+	@$(call ci_done,synth-tile-1100)
+
+ci-place-tile-1100: $(GRADE_TILE_BUILD)/place.def ci-synth-tile-1100
+	@$(call ci_done,place-tile-1100,synth-tile-1100)
+
+ci-views-tile-1100: $(GRADE_TILE_VIEWS) ci-place-tile-1100
+	@$(call ci_done,views-tile-1100,place-tile-1100)
+
+ci-early-tile-1100: ci-place-tile-1100
+	@signoff run signoff/$(GRADE_TILE).toml -j $(CI_EARLY_CORES) --early $(GRADE_TILE_BUILD)/place.def \
+		--out build/signoff/ci-early-$(GRADE_TILE) $(call ci_log,early-tile-1100,place-tile-1100)
+	@$(call ci_done,early-tile-1100,place-tile-1100)
+
+ci-synth-top-1100: $(GRADE_TOP_BUILD)/synth/synth.v
+	@$(call ci_done,synth-top-1100)
+
+ci-early-top-1100: ci-synth-top-1100 ci-views-tile-1100
+	@signoff run signoff/$(GRADE_TOP).toml -j $(CI_EARLY_CORES) --early $(GRADE_TOP_BUILD)/synth/synth.v \
+		--out build/signoff/ci-early-$(GRADE_TOP) $(call ci_log,early-top-1100,synth-top-1100 views-tile-1100)
+	@$(call ci_done,early-top-1100,synth-top-1100 views-tile-1100)
+
 include grade_checks.mk

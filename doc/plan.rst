@@ -360,3 +360,127 @@ SystemVerilog reference model as its scoreboard, tests the tile where it
 stands. Its runs and what they cover are listed in ``tb/README.rst``. The fill
 and slot protocol and the ray table pipeline were model-checked before their
 RTL was written (``models/README.rst``).
+
+1.1 GHz grade
+-------------
+
+The faster part of the GPU runs its ray-tracing cores at 1.1 GHz, so a second
+grade of revision 1.1 is laid out at a 909 ps period as ``omu_tile_1100`` and
+``omu_1100``. It has revision 1.1's RTL and bench, release 1.0's outline,
+pins, pin order and bumps, and the same cell plan and layers, so the chip can
+place either grade in the same strip. Both grades run the same stage scripts
+(``grade.mk``). ``LEVEL`` selects a level's constraints, which hold its
+period and budgets, and ``flow/levels.tcl`` holds the few settings that
+follow from the period.
+
+Budgets
+~~~~~~~
+
+Uncertainty (30 ps setup, 8 ps hold) and the 5% derates stay as they are.
+The core port budgets stay in picoseconds, because the neighbours' wires and
+output registers are no faster in this grade: hits 400 ps, fill request and
+return 500 ps, results and calls 450 ps, APB 5 ns. The block's side of every
+port path therefore loses the whole 91 ps. Crossings and the asynchronous
+resets are bounded to one core period, 909 ps.
+
+The tile's port budgets were re-derived the same way. The top's side of a
+tile port is a band register and at most a column's width of wire, which
+does not speed up, so the lane, configuration, merge and test ports keep
+300 ps outside the tile and the fill return 450 ps. The tile's side gets what
+is left, 609 ps less the uncertainty instead of 700 ps.
+
+Gap at 909 ps
+~~~~~~~~~~~~~
+
+Release 1.0's layouts were first timed at 909 ps with the grade's
+constraints (``runs/grade-gap.rst``). The tile alone failed by 26.6 ps on 26
+ends and the top, flat across the hierarchy, by 49.0 ps on 194 ends. Only
+setup in the functional mode at SS failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ends (top, flat)
+     - worst (ps)
+     - fix in the grade
+   * - port slices
+     - 20
+     - -49.0
+     - Synthesis and repair at 909 ps with a 20 ps setup margin, so the
+       input cones of the port slices are sized and moved to SLVT. Their
+       allocation registers (``request_q``, ``follow_q``, ``head_tile_q``)
+       are clocked one buffer later than their leaf (useful skew), as
+       below.
+   * - result and call queues
+     - 9
+     - -29.1
+     - As the port slices. ``call_ready`` and ``res_ready`` feed a few cells
+       of logic each, which the repair can size once the margin asks for it.
+   * - block buffer read
+     - 128 (16 a tile)
+     - -22.4
+     - Tile synthesis and repair at 909 ps; the tile's paths are 20 to 24
+       cells, so SLVT on the worst of them is enough.
+   * - fill bus
+     - 1
+     - -21.0
+     - As the port slices (``fill_rsp_tag`` into ``u_fill_return``).
+   * - clock gating
+     - 2
+     - -19.1
+     - As the port slices (``fill_req_ready`` and ``res_ready`` into clock
+       gate enables).
+   * - ray table loop
+     - 24 (3 a tile)
+     - -6.8
+     - Tile repair at 909 ps. Both fixed latencies stay, as the RTL does not
+       change.
+   * - index
+     - 8 (1 a tile)
+     - -5.9
+     - Tile repair at 909 ps.
+   * - crossbar lanes
+     - 2
+     - -0.3
+     - The setup margin of the top's repair.
+   * - APB and reset
+     - 0 (2 in revision 1.1's ECO layout)
+     - +169.6 (-8.6)
+     - None needed. The grade synthesizes and places the ``CALL_COUNT``
+       logic with ``u_config``, so the ECO's tap on address bit 7, which
+       took revision 1.1's address crossing to 919 ps, does not carry over.
+
+The first two layouts of the grade's top (``runs/grade-1.rst``) took every
+class but the port slices to zero. A hit input's budget counts from the clock
+of a register near the mean arrival, which the timer takes late by 5% while
+it takes the capturing register's clock early by 5%, with no common path to
+credit, so the port paths lose about 43 ps of OCV besides the 30 ps of
+uncertainty. Their logic is the allocator that every slice runs on the
+broadcast bits, ten to twelve SLVT cells after the port's buffers, which no
+sizing shortens by 20 ps. Their outputs go to the lane selectors and to the
+other slices' allocation registers with 9 to 120 ps to spare, and their
+inputs keep 34 ps or more of hold at FF, so those registers take one
+``BUFx2`` ahead of their clock pins on each leaf net after the tree is built
+(``flow/omu/cts.tcl``), about 20 ps at SS. They stay within the 45 ps that
+sign-off allows port registers around the mean arrival.
+
+What remains after the route is mended by an ECO on the routed database:
+``repair_timing -setup`` on the extracted wires with a 5 ps margin, before
+the hold repair of the ECO stage (``flow/omu/eco.tcl``). The grade's denser
+top also needs up to four rounds of the ECO's slew step on long nets, where
+the release needed two.
+
+Congestion
+~~~~~~~~~~
+
+The north band's centre, where the fill return and the merge chain's queues
+meet the core ports, holds over 2,000 hold buffers in a 50 um by 35 um window
+(x 360 to 410 um, y 150 um to the north edge), 2,017 after release 1.0's
+route and 2,283 after the grade's first route.
+With the grade's extra repair, the first route of the top ended with 193
+violations, every one of them in that window (``runs/grade-1.rst``). The
+kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which the platform rules
+keep from every other repair, have 1.4 to 2.6 times the delay of a
+``BUFx2`` for at most 1.4 times its area, so hold repair in the grade's top
+may take them.

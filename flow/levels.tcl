@@ -9,6 +9,15 @@ set level_settings [dict create \
         tile_outline {1092 437}
     } \
     omu_1100 {
+        setup_margin 20
+        hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+        routed_setup_margin 5
+        skewed_registers {
+            g_column\[*\].u_port_slice.follow_q*/CLK
+            g_column\[*\].u_port_slice.request_q*/CLK
+            g_column\[*\].u_port_slice.head_tile_q*/CLK
+        }
+        slew_rounds 4
     }]
 
 proc level_setting {name default} {

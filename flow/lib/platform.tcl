@@ -36,6 +36,20 @@ proc set_platform_rules {} {
     set_thread_count $::env(THREADS)
 }
 
+# HOLD REPAIR
+# A level may let hold repair take the kit's hold buffers, which the platform
+# rules keep from every other repair.
+proc hold_repair {margin} {
+    set cells [level_setting hold_buffers {}]
+    if {[llength $cells] > 0} {
+        unset_dont_use [get_lib_cells $cells]
+    }
+    repair_timing -hold -hold_margin $margin
+    if {[llength $cells] > 0} {
+        set_dont_use [get_lib_cells $cells]
+    }
+}
+
 # MODE CONSTRAINTS
 # The flow frees scan_en after each read, so that the paths from flop to flop
 # through SI are timed at the core clock and get hold repair; the sign-off

@@ -12,7 +12,8 @@ read_mode_constraints $func_sdc
 # Every switching port meets a buffer first. Timing repair in placement took
 # out the buffer of hit_valid[0] (top run 2), so a port whose net reaches a
 # cell other than a buffer gets one again here, placed and routed like the
-# ECO's edits.
+# ECO's edits. The kit's hold buffers (HB), which hold repair may put on a
+# port net, count as buffers.
 set block [ord::get_db_block]
 set port_nets {}
 foreach bterm [$block getBTerms] {
@@ -20,7 +21,7 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set cells [lsort -unique [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]]
     if {[llength $cells] == 0} continue
-    if {[llength [lsearch -all -inline -not -regexp $cells {^BUF}]] > 0} {
+    if {[llength [lsearch -all -inline -not -regexp $cells {^(BUF|HB)}]] > 0} {
         lappend port_nets [$net getName]
     }
 }

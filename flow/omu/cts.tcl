@@ -393,14 +393,34 @@ foreach key [lsort $keys] {
 close $channel
 puts [exec cat $build/clock_taps.txt]
 
+# USEFUL SKEW
+# A level may clock some registers later than their leaf, through one buffer
+# ahead of their clock pins on each leaf net, where their input paths need
+# the time and their output paths can spare it.
+set skewed {}
+foreach pattern [level_setting skewed_registers {}] {
+    foreach pin [get_pins $pattern] {
+        dict lappend skewed [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+}
+dict for {net pins} $skewed {
+    insert_buffer -buffer_cell [level_setting skew_buffer BUFx2_ASAP7_75t_L] -load_pins [get_pins $pins] \
+        -buffer_name clk_skew -net_name clk_skew
+}
+if {[dict size $skewed] > 0} {
+    set_dont_touch [get_cells clk_skew*]
+    detailed_placement
+    puts "cts: [dict size $skewed] leaf nets with skewed registers"
+}
+
 # REPAIR
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before timing repair.
 set ::clock_tree_built 1
 read_mode_constraints $func_sdc
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin [level_setting setup_margin 0]
+hold_repair 10
 detailed_placement
 check_placement
 

@@ -22,13 +22,26 @@ proc report_taps {label} {
 }
 report_taps routed
 
+# SETUP ON EXTRACTED WIRES
+# A level whose route ends near zero slack is repaired here on the extracted
+# wires, with a margin for the hold buffers that follow. The repaired cells
+# and their nets are placed and routed again, the other wires stay.
+set routed_setup_margin [level_setting routed_setup_margin {}]
+if {$routed_setup_margin ne ""} {
+    puts "eco: routed setup WNS [format %.1f [worst_slack -max]] ps"
+    edits_begin
+    repair_timing -setup -setup_margin $routed_setup_margin
+    edits_finish $rules
+    puts "eco: repaired setup WNS [format %.1f [worst_slack -max]] ps"
+}
+
 # HOLD ON EXTRACTED WIRES
 # The routing stage repaired hold with 10 ps to spare on estimated wires;
 # here a margin of 2 ps mends the ends that extraction moves below zero. A
 # margin of 5 ps took 928 buffers, whose detailed route had not closed after
 # 35 minutes, with 5 to 15 violations left at each restart (top run 2).
 edits_begin
-repair_timing -hold -hold_margin 2
+hold_repair 2
 edits_finish $rules
 report_taps repaired
 
@@ -74,7 +87,7 @@ proc pin_location {name} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
 }
 
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= [level_setting slew_rounds 2]} {incr round} {
     set slow [slow_loads $slew_floor]
     puts "eco: round $round, [dict size $slow] nets with loads over $slew_floor ps of slew"
     if {[dict size $slow] == 0} break

@@ -42,7 +42,7 @@ global_connect
 buffer_ports
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin [level_setting setup_margin 0]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -32,8 +32,8 @@ foreach nets $levels {
 # GLOBAL ROUTE AND REPAIR
 global_route -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin [level_setting setup_margin 0]
+hold_repair 10
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
