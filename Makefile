@@ -79,8 +79,8 @@ TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/synth.v $(TOP_SETUP) flow/omu/floorpl
 TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.odb $(TOP_SETUP) flow/omu/place.tcl
 TOP_CTS_INPUTS := $(TOP_BUILD)/place.odb $(TOP_SETUP) flow/omu/cts.tcl
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/cts.odb $(TOP_SETUP) flow/omu/route.tcl
-TOP_ECO_INPUTS := $(TOP_BUILD)/route.odb $(TOP_SETUP) flow/omu/eco.tcl
-TOP_CLOSE_INPUTS := $(TOP_BUILD)/eco.odb $(TOP_SETUP) flow/omu/close.tcl
+TOP_ECO_INPUTS := $(TOP_BUILD)/route.odb $(TOP_SETUP) flow/omu/eco.tcl flow/omu/ports.tcl
+TOP_CLOSE_INPUTS := $(TOP_BUILD)/eco.odb $(TOP_SETUP) flow/omu/close.tcl flow/omu/ports.tcl
 
 $(eval $(call content_stamp,$(TOP_BUILD)/floorplan.sha256,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,$(TOP_BUILD)/place.sha256,$(TOP_PLACE_INPUTS)))
@@ -170,8 +170,10 @@ scan-check: $(TILE_BUILD)/route.def $(TOP_BUILD)/final.def $(TILE_VIEWS)
 
 # The top's clock taps on the routed wires, at most 10 ps apart at every corner.
 check-clock-taps: $(TOP_BUILD)/final.def $(TILE_VIEWS)
+	@mkdir -p build/checks/taps
 	@failed=0; for corner in SS TT FF; do \
-	    DEF=$< CORNER=$$corner openroad -no_splash -exit scripts/check_clock_taps.tcl | tail -n 14 || failed=1; \
+	    DEF=$< CORNER=$$corner openroad -no_splash -exit scripts/check_clock_taps.tcl > build/checks/taps/$$corner.log 2>&1 || failed=1; \
+	    tail -n 14 build/checks/taps/$$corner.log; \
 	done; test $$failed -eq 0
 
 check-floorplan: $(TILE_BUILD)/place.def $(TOP_BUILD)/place.def

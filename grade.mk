@@ -53,8 +53,8 @@ $(eval $(call content_stamp,$(GRADE_TOP_BUILD)/floorplan.sha256,$(GRADE_TOP_BUIL
 $(eval $(call content_stamp,$(GRADE_TOP_BUILD)/place.sha256,$(GRADE_TOP_BUILD)/floorplan.odb $(GRADE_TOP_SETUP) flow/omu/place.tcl))
 $(eval $(call content_stamp,$(GRADE_TOP_BUILD)/cts.sha256,$(GRADE_TOP_BUILD)/place.odb $(GRADE_TOP_SETUP) flow/omu/cts.tcl))
 $(eval $(call content_stamp,$(GRADE_TOP_BUILD)/route.sha256,$(GRADE_TOP_BUILD)/cts.odb $(GRADE_TOP_SETUP) flow/omu/route.tcl))
-$(eval $(call content_stamp,$(GRADE_TOP_BUILD)/eco.sha256,$(GRADE_TOP_BUILD)/route.odb $(GRADE_TOP_SETUP) flow/omu/eco.tcl))
-$(eval $(call content_stamp,$(GRADE_TOP_BUILD)/close.sha256,$(GRADE_TOP_BUILD)/eco.odb $(GRADE_TOP_SETUP) flow/omu/close.tcl))
+$(eval $(call content_stamp,$(GRADE_TOP_BUILD)/eco.sha256,$(GRADE_TOP_BUILD)/route.odb $(GRADE_TOP_SETUP) flow/omu/eco.tcl flow/omu/ports.tcl))
+$(eval $(call content_stamp,$(GRADE_TOP_BUILD)/close.sha256,$(GRADE_TOP_BUILD)/eco.odb $(GRADE_TOP_SETUP) flow/omu/close.tcl flow/omu/ports.tcl))
 
 GRADE_TOP_ENV := LEVEL=$(GRADE_TOP) TILE_VIEWS=$(GRADE_TILE_BUILD)/views
 $(GRADE_TOP_BUILD)/%.odb: $(GRADE_TOP_BUILD)/%.sha256

@@ -1,5 +1,6 @@
 source flow/omu/setup.tcl
 source tools/edits.tcl
+source flow/omu/ports.tcl
 
 read_platform 0 {SS FF}
 read_tile_views 0 {SS FF}
@@ -9,30 +10,8 @@ set ::clock_tree_built 1
 read_mode_constraints $func_sdc
 
 # PORT BUFFERS
-# Every switching port meets a buffer first. Timing repair in placement took
-# out the buffer of hit_valid[0] (top run 2), so a port whose net reaches a
-# cell other than a buffer gets one again here, placed and routed like the
-# ECO's edits. The kit's hold buffers (HB), which hold repair may put on a
-# port net, count as buffers.
-set block [ord::get_db_block]
-set port_nets {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set cells [lsort -unique [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]]
-    if {[llength $cells] == 0} continue
-    if {[llength [lsearch -all -inline -not -regexp $cells {^(BUF|HB)}]] > 0} {
-        lappend port_nets [$net getName]
-    }
-}
-puts "close: [llength $port_nets] ports without a buffer: $port_nets"
-if {[llength $port_nets] > 0} {
-    edits_begin
-    foreach name $port_nets {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets $name] -buffer_name port_buffer
-    }
-    edits_finish $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-}
+# Timing repair in placement took out the buffer of hit_valid[0] (top run 2).
+restore_port_buffers close
 
 # CLOSING ROUTE
 # The ECO's detailed route of the hold buffers can end with a few shorts where

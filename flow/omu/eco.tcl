@@ -1,5 +1,6 @@
 source flow/omu/setup.tcl
 source tools/edits.tcl
+source flow/omu/ports.tcl
 
 read_platform 0 {SS FF}
 read_tile_views 0 {SS FF}
@@ -25,9 +26,12 @@ report_taps routed
 # SETUP ON EXTRACTED WIRES
 # A level whose route ends near zero slack is repaired here on the extracted
 # wires, with a margin for the hold buffers that follow. The repaired cells
-# and their nets are placed and routed again, the other wires stay.
+# and their nets are placed and routed again, the other wires stay. The port
+# buffers that earlier repairs took out come back first, as the close stage
+# would add them after this repair.
 set routed_setup_margin [level_setting routed_setup_margin {}]
 if {$routed_setup_margin ne ""} {
+    restore_port_buffers eco
     puts "eco: routed setup WNS [format %.1f [worst_slack -max]] ps"
     edits_begin
     repair_timing -setup -setup_margin $routed_setup_margin
