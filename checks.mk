@@ -20,20 +20,25 @@ layout-checks: check-flat-timing check-slvt check-clock-tree
 
 # NETLIST AND PARASITICS OF A STAGE
 # A revision's layout (omu-eco1) is exported as a layout of its design (omu).
-level_design = $(firstword $(subst -, ,$(1)))
+# A level of another speed grade names its design, constraints and tile level
+# in LEVEL_DESIGN_x, LEVEL_SDC_x and LEVEL_TILE_x, which the release's levels
+# leave unset.
+level_design = $(or $(LEVEL_DESIGN_$(1)),$(firstword $(subst -, ,$(1))))
+level_env = $(if $(LEVEL_SDC_$(1)), SDC_LEVEL=$(LEVEL_SDC_$(1)))$(if $(LEVEL_TILE_$(1)), TILE_VIEWS=build/$(LEVEL_TILE_$(1))/views)
 $(CHECKS_BUILD)/%.v $(CHECKS_BUILD)/%.spef: build/%.def scripts/export_level.tcl scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	LEVEL=$(call level_design,$(patsubst %/,%,$(dir $*))) DEF=$< OUT=$(CHECKS_BUILD)/$*.v SPEF=$(CHECKS_BUILD)/$*.spef \
+	LEVEL=$(call level_design,$(patsubst %/,%,$(dir $*)))$(call level_env,$(patsubst %/,%,$(dir $*))) DEF=$< OUT=$(CHECKS_BUILD)/$*.v SPEF=$(CHECKS_BUILD)/$*.spef \
 	    openroad -no_splash -exit scripts/export_level.tcl > $(CHECKS_BUILD)/$*.export.log 2>&1
 
 # FLAT SESSIONS
-# $(call flat_session,SCRIPT,MODE,CORNER,NAME,TOP): one mode and corner a
-# session, with TOP as the top's level. Its report is printed, or a failure
-# where it wrote none.
+# $(call flat_session,SCRIPT,MODE,CORNER,NAME,TOP,TILE,SDC): one mode and
+# corner a session, with TOP as the top's level and TILE as its tile's
+# (omu_tile where not given). SDC names the top's constraints where they are
+# not omu's. Its report is printed, or a failure where it wrote none.
 flat_session = rm -f $(CHECKS_BUILD)/$(4).rpt; \
-    MODE=$(2) CORNER=$(3) REPORT=$(CHECKS_BUILD)/$(4).rpt \
-    TILE_NETLIST=$(call level_netlist,omu_tile) TOP_NETLIST=$(call level_netlist,$(5)) \
-    TILE_SPEF=$(call level_spef,omu_tile,$(3)) TOP_SPEF=$(call level_spef,$(5),$(3)) \
+    MODE=$(2) CORNER=$(3) REPORT=$(CHECKS_BUILD)/$(4).rpt$(if $(7), SDC_LEVEL=$(7)) \
+    TILE_NETLIST=$(call level_netlist,$(or $(6),omu_tile)) TOP_NETLIST=$(call level_netlist,$(5)) \
+    TILE_SPEF=$(call level_spef,$(or $(6),omu_tile),$(3)) TOP_SPEF=$(call level_spef,$(5),$(3)) \
     $(call layout,$(1),$(CHECKS_BUILD),$(CHECKS_BUILD)/$(4).log) || failed=1; \
     cat $(CHECKS_BUILD)/$(4).rpt 2> /dev/null || echo "FAIL $(4): no report, see $(CHECKS_BUILD)/$(4).log";
 

@@ -75,17 +75,20 @@ $(HANDOFF_TOP)/omu_%.lib: $(HANDOFF_TOP_LAYOUT) $(HANDOFF_TILE_VIEWS)/omu_tile_%
 		$(call layout,flow/omu/liberty.tcl,$(HANDOFF_TOP_BUILD),$(HANDOFF_WORK)/omu/liberty_$*.log)
 
 # BOTH LEVELS
-# $(call handoff_level,LEVEL,LAYOUT,FOLDER,RUN): netlists, self-contained SDC
-# per mode, parasitics and activity of one level, from its sign-off run RUN.
+# $(call handoff_level,LEVEL,LAYOUT,FOLDER,RUN,SDC,TILE_VIEWS): netlists,
+# self-contained SDC per mode, parasitics and activity of one level, from its
+# sign-off run RUN. A level of another speed grade gives its constraints
+# (SDC) and its tile's views (TILE_VIEWS), which are otherwise LEVEL's own
+# and HANDOFF_TILE_VIEWS.
 define handoff_level
-$(3)/$(1).v $(3)/$(1).pg.v $(3)/$(1).func.sdc &: $(2) $(HANDOFF_TILE_VIEWS)/omu_tile.lef scripts/handoff_timing.tcl constraints/$(1).func.sdc $(HANDOFF_WORK)/$(4).source
+$(3)/$(1).v $(3)/$(1).pg.v $(3)/$(1).func.sdc &: $(2) $(or $(6),$(HANDOFF_TILE_VIEWS))/omu_tile.lef scripts/handoff_timing.tcl constraints/$(or $(5),$(1)).func.sdc $(HANDOFF_WORK)/$(4).source
 	@mkdir -p $(3) $(HANDOFF_WORK)/$(4)
-	LEVEL=$(1) MODE=func DEF=$(2) OUT=$(3) TILE_VIEWS=$(HANDOFF_TILE_VIEWS) PARASITICS=$(HANDOFF_SIGNOFF)/$(4)/parasitics \
+	LEVEL=$(1)$(if $(5), SDC_LEVEL=$(5)) MODE=func DEF=$(2) OUT=$(3) TILE_VIEWS=$(or $(6),$(HANDOFF_TILE_VIEWS)) PARASITICS=$(HANDOFF_SIGNOFF)/$(4)/parasitics \
 		$(call layout,scripts/handoff_timing.tcl,$(HANDOFF_SOURCE),$(HANDOFF_WORK)/$(4)/timing_func.log)
 
-$(3)/$(1).shift.sdc: $(2) $(HANDOFF_TILE_VIEWS)/omu_tile.lef scripts/handoff_timing.tcl constraints/$(1).shift.sdc $(HANDOFF_WORK)/$(4).source
+$(3)/$(1).shift.sdc: $(2) $(or $(6),$(HANDOFF_TILE_VIEWS))/omu_tile.lef scripts/handoff_timing.tcl constraints/$(or $(5),$(1)).shift.sdc $(HANDOFF_WORK)/$(4).source
 	@mkdir -p $(3) $(HANDOFF_WORK)/$(4)
-	LEVEL=$(1) MODE=shift DEF=$(2) OUT=$(3) TILE_VIEWS=$(HANDOFF_TILE_VIEWS) PARASITICS=$(HANDOFF_SIGNOFF)/$(4)/parasitics \
+	LEVEL=$(1)$(if $(5), SDC_LEVEL=$(5)) MODE=shift DEF=$(2) OUT=$(3) TILE_VIEWS=$(or $(6),$(HANDOFF_TILE_VIEWS)) PARASITICS=$(HANDOFF_SIGNOFF)/$(4)/parasitics \
 		$(call layout,scripts/handoff_timing.tcl,$(HANDOFF_SOURCE),$(HANDOFF_WORK)/$(4)/timing_shift.log)
 
 $(3)/$(1)_%.spef: $(HANDOFF_WORK)/$(4).source
@@ -146,9 +149,10 @@ HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,omu.gds omu.lef omu.v omu.pg.v 
 	omu.func.sdc omu.shift.sdc $(foreach corner,$(HANDOFF_CORNERS),omu_$(corner).lib omu_$(corner).spef) \
 	activity/omu.virus.tcl activity/omu.hotspot.tcl ir/omu_virus_VDD.png ir/omu_hotspot_VDD.png)
 
-# $(call handoff_readback,LEVEL,FOLDER,TILE_COPIES,FILES,RUN): one log a
-# part, the parts side by side, and the record of run RUN once every part
-# passed.
+# $(call handoff_readback,LEVEL,FOLDER,TILE_COPIES,FILES,RUN,TILE_FOLDER): one
+# log a part, the parts side by side, and the record of run RUN once every
+# part passed. A top reads its tile's handed-off views from TILE_FOLDER, or
+# from HANDOFF_TILE where it is not given.
 handoff_parts := gds abstract netlist supply $(addprefix parasitics_,$(HANDOFF_CORNERS))
 define handoff_readback
 $(HANDOFF_WORK)/$(5)/readback_gds.log: $(4) scripts/handoff_gds.py
@@ -156,7 +160,7 @@ $(HANDOFF_WORK)/$(5)/readback_gds.log: $(4) scripts/handoff_gds.py
 	mv $$@.new $$@
 
 $(HANDOFF_WORK)/$(5)/readback_%.log: $(4) scripts/handoff_readback.tcl
-	$$(call handoff_logged,LEVEL=$(1) DIR=$(2) TILE_DIR=$(HANDOFF_TILE) PART=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) $(HANDOFF_READBACK),$$@.new)
+	$$(call handoff_logged,LEVEL=$(1) DIR=$(2) TILE_DIR=$(or $(6),$(HANDOFF_TILE)) PART=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) $(HANDOFF_READBACK),$$@.new)
 	mv $$@.new $$@
 
 $(HANDOFF_WORK)/$(5).readback: $(foreach part,$(handoff_parts),$(HANDOFF_WORK)/$(5)/readback_$(part).log) $(4)

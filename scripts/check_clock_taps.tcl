@@ -2,7 +2,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef build/omu_tile/views/omu_tile.lef
+set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/omu_tile/views"}]
+set constraints [expr {[info exists ::env(SDC_LEVEL)] ? $::env(SDC_LEVEL) : "omu"}]
+read_lef $tile_views/omu_tile.lef
 set corner $::env(CORNER)
 foreach group {SEQ_LVT_@_nldm_220123.lib AO_LVT_@_nldm_211120.lib.gz INVBUF_LVT_@_nldm_220122.lib.gz
                OA_LVT_@_nldm_211120.lib.gz SIMPLE_LVT_@_nldm_211120.lib.gz
@@ -10,10 +12,10 @@ foreach group {SEQ_LVT_@_nldm_220123.lib AO_LVT_@_nldm_211120.lib.gz INVBUF_LVT_
                OA_SLVT_@_nldm_211120.lib.gz SIMPLE_SLVT_@_nldm_211120.lib.gz} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list @ $corner] $group]
 }
-read_liberty build/omu_tile/views/omu_tile_[string tolower $corner].lib
+read_liberty $tile_views/omu_tile_[string tolower $corner].lib
 read_def $::env(DEF)
 set ::clock_tree_built 1
-read_sdc constraints/omu.func.sdc
+read_sdc constraints/$constraints.func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X

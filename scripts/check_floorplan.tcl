@@ -1,4 +1,7 @@
 set level $::env(LEVEL)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $level}]
+set limits_name [expr {[info exists ::env(LIMITS)] ? $::env(LIMITS) : $level}]
+set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/omu_tile/views"}]
 set settings_only [expr {[info exists ::env(SETTINGS_ONLY)] && $::env(SETTINGS_ONLY) eq "1"}]
 set chain_file [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "build/$level/scan_chains.txt"}]
 
@@ -20,17 +23,19 @@ proc check {condition message} {
 }
 
 # LAYER SETTINGS
-# The flow's layer settings stay at or below the level's top signal layer.
+# The flow's layer settings stay at or below the level's top signal layer. A
+# level of another grade (LEVEL) runs the scripts of its design (DESIGN) under
+# its own limits (LIMITS).
 proc routing_level {name} {
     return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
 }
-set limits [open signoff/$level.limits.toml]
+set limits [open signoff/$limits_name.limits.toml]
 set text [read $limits]
 close $limits
 regexp {top_layer *= *"(M[0-9]+)"} $text -> top_layer
 regexp {top_supply_layer *= *"(M[0-9]+)"} $text -> top_supply_layer
 set settings 0
-foreach script [glob flow/$level/*.tcl] {
+foreach script [glob flow/$design/*.tcl] {
     set channel [open $script]
     foreach line [split [read $channel] \n] {
         if {[regexp {^\s*set_routing_layers\s+-signal\s+M[0-9]+-(M[0-9]+)\s+-clock\s+M[0-9]+-(M[0-9]+)} $line -> signal clock]} {
@@ -41,7 +46,7 @@ foreach script [glob flow/$level/*.tcl] {
     }
     close $channel
 }
-check {$settings > 0} "$settings layer settings in flow/$level"
+check {$settings > 0} "$settings layer settings in flow/$design"
 
 # SETTINGS_ONLY=1 reads no DEF and stops here, for a level that is not placed
 # in the run that calls this script.
@@ -50,8 +55,8 @@ if {$settings_only} {
     exit [expr {$failures ? 1 : 0}]
 }
 
-if {$level eq "omu"} {
-    read_lef build/omu_tile/views/omu_tile.lef
+if {$design eq "omu"} {
+    read_lef $tile_views/omu_tile.lef
 }
 read_def $::env(DEF)
 
@@ -67,7 +72,7 @@ proc microns {value} {
 # Tile: 2:1 with the long side north-south, 58% at the floorplan and at most
 # 68% once placement has buffered it. Top: 4:1, eight tiles in one row with
 # channels of at most 10 um, and halos of two rows kept free of cells.
-if {$level eq "omu_tile"} {
+if {$design eq "omu_tile"} {
     set aspect 2.0
     set utilization {0.55 0.68}
     set chain_count 4
@@ -200,7 +205,7 @@ proc check_side {patterns side {from ""} {to ""}} {
 }
 
 set middle [expr {$die_width / 2}]
-if {$level eq "omu_tile"} {
+if {$design eq "omu_tile"} {
     check_side {in_valid* in_data* in_credit* rst_n tile_id*} bottom
     check_side {test_mode scan_en scan_in* scan_out*} bottom
     check_side {clk} bottom [expr {$middle - 1}] [expr {$middle + 1}]
@@ -212,7 +217,7 @@ if {$level eq "omu_tile"} {
 }
 
 # TILES, CHANNELS AND KEEP-OUTS
-if {$level eq "omu"} {
+if {$design eq "omu"} {
     set boxes {}
     for {set index 0} {$index < 8} {incr index} {
         set tile [$block findInst u_tile$index]
@@ -370,7 +375,7 @@ if {![file exists $chain_file]} {
         check {$longest <= 1.1 * $shortest} "chains on $source from $shortest to $longest flops"
     }
 }
-if {$level eq "omu"} {
+if {$design eq "omu"} {
     set joined 0
     for {set index 0} {$index < 32} {incr index} {
         set pin [[$block findInst u_tile[expr {$index / 4}]] findITerm scan_out\[[expr {$index % 4}]\]]

@@ -20,11 +20,12 @@ if {$routed} {
     source flow/lib/platform.tcl
     read_platform 0
     if {$::env(LEVEL) eq "omu"} {
-        read_liberty build/omu_tile/views/omu_tile_ss.lib
+        read_liberty $tile_views/omu_tile_ss.lib
     }
     set_platform_rules
     set ::clock_tree_built 1
-    read_sdc constraints/$::env(LEVEL).func.sdc
+    set constraints [expr {[info exists ::env(SDC_LEVEL)] ? $::env(SDC_LEVEL) : $::env(LEVEL)}]
+    read_sdc constraints/$constraints.func.sdc
     set_propagated_clock [all_clocks]
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement -spef_file $::env(SPEF)

@@ -1,6 +1,7 @@
 source flow/lib/platform.tcl
 
 set level $::env(LEVEL)
+set constraints [expr {[info exists ::env(SDC_LEVEL)] ? $::env(SDC_LEVEL) : $level}]
 set mode $::env(MODE)
 set out $::env(OUT)
 set corners {SS TT FF}
@@ -23,7 +24,7 @@ foreach corner $corners {
 # The port budgets resolve to the register whose clock arrival lies nearest
 # the mean at all three corners together, and are written against that pin.
 set ::clock_tree_built 1
-read_sdc constraints/$level.$mode.sdc
+read_sdc constraints/$constraints.$mode.sdc
 file mkdir $out
 write_sdc -digits 6 $out/$level.$mode.sdc
 

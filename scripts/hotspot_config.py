@@ -1,14 +1,17 @@
 """Write a sign-off configuration for the hot-spot window from a level's own.
 
-Usage: python3 scripts/hotspot_config.py CONFIG WINDOW [MACRO=MW ...] > OUT
+Usage: python3 scripts/hotspot_config.py CONFIG WINDOW [MACRO=MW | MACRO=REPORT ...] > OUT
 
 The copy differs from CONFIG only in its [power] table, which is taken with
 the rest of its file into the copy where CONFIG includes it: the activity comes
 from the bench's hotspot run, counted between the FIGURE lines
 hotspot_WINDOW_start_ns and hotspot_WINDOW_end_ns, and each MACRO=MW pair
-sets the power that every copy of that hardened block adds. Everything else
-(layout, grid, bump sources, limits) is the level's committed configuration.
+sets the power that every copy of that hardened block adds. In place of MW, a
+REPORT (report.json of the block's own hot-spot run) gives its power figure.
+Everything else (layout, grid, bump sources, limits) is the level's committed
+configuration.
 """
+import json
 import re
 import sys
 
@@ -29,6 +32,25 @@ def inline_power_include(config, lines):
     sys.exit(f"hotspot_config: {config} has no [power] table, nor does any file it includes")
 
 
+def report_power(path):
+    """The power of a block's hot-spot run, which must have passed its power check."""
+    try:
+        with open(path) as stream:
+            report = json.load(stream)
+    except (OSError, ValueError) as error:
+        sys.exit(f"hotspot_config: cannot read {path}: {error}")
+    power = report.get("checks", {}).get("power")
+    if not power or power.get("status") != "pass":
+        sys.exit(f"hotspot_config: {path} has no passing power check")
+    total = next((item.get("text", "") for item in power.get("items", []) if item.get("name") == "total"), "")
+    if "test=hotspot" not in total:
+        sys.exit(f"hotspot_config: {path} is not a hot-spot run (power {total!r})")
+    value = report.get("figures", {}).get("power_mw")
+    if not isinstance(value, (int, float)) or value <= 0:
+        sys.exit(f"hotspot_config: {path} gives no power figure ({value!r})")
+    return f"{value:.3f}"
+
+
 def main(argv):
     if len(argv) < 3:
         sys.exit(__doc__)
@@ -36,6 +58,8 @@ def main(argv):
     macros = []
     for pair in argv[3:]:
         name, _, value = pair.partition("=")
+        if value.endswith(".json"):
+            value = report_power(value)
         if not name or not re.fullmatch(r"[0-9]+(\.[0-9]+)?", value):
             sys.exit(f"hotspot_config: bad MACRO=MW pair {pair!r}")
         macros.append((name, value))

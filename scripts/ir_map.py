@@ -37,6 +37,8 @@ for voltage_file in files:
     with open(voltage_file) as stream:
         points = [(float(row["X location"]), float(row["Y location"]), float(row["Voltage"]))
                   for row in csv.DictReader(stream) if row["Instance"]]
+    if not points:
+        sys.exit(f"ir_map: no cell pins in {voltage_file}")
     volts = [point[2] for point in points]
     # The rail's own level is where it is fed: the highest voltage on a
     # supply, the lowest on a ground.

@@ -4,6 +4,9 @@ set -euo pipefail
 level=$1
 def=${DEF:-build/$level/route.def}
 work=${SCAN_WORK:-build/$level/scan}
+tile_def=${TILE_DEF:-build/omu_tile/route.def}
+tile_chains=${TILE_CHAINS:-build/omu_tile/scan_chains.txt}
+tile_views=${TILE_VIEWS:-build/omu_tile/views}
 mkdir -p $work
 library=$FLOW_HOME/platforms/asap7/lib/NLDM
 
@@ -34,14 +37,17 @@ MODEL
 
 # NETLISTS
 # NETLIST names a netlist of this level to take in place of the routed one.
+# The top reads the tile's abstract from TILE_VIEWS and the tile's routed
+# netlist from TILE_DEF.
 if [ -n "${NETLIST:-}" ]; then
     netlists=$NETLIST
 else
-    LEVEL=$level DEF=$def OUT=$work/$level.v openroad -no_splash -exit scripts/write_netlist.tcl > $work/netlist.log 2>&1
+    LEVEL=$level DEF=$def OUT=$work/$level.v TILE_VIEWS=$tile_views \
+        openroad -no_splash -exit scripts/write_netlist.tcl > $work/netlist.log 2>&1
     netlists="$work/$level.v"
 fi
 if [ "$level" = omu ]; then
-    LEVEL=omu_tile DEF=${TILE_DEF:-build/omu_tile/route.def} OUT=$work/omu_tile.v \
+    LEVEL=omu_tile DEF=$tile_def OUT=$work/omu_tile.v \
         openroad -no_splash -exit scripts/write_netlist.tcl >> $work/netlist.log 2>&1
     netlists="$netlists $work/omu_tile.v"
 fi
@@ -49,8 +55,8 @@ fi
 # CHAIN LENGTHS
 # Lines of the chain files: scan_in port, scan_out port, flop count, flops.
 # At the top, chain 4t+c runs through chain c of tile t. The lines are Tcl
-# lists, so a port name may come in braces. TOP_CHAINS names the top's chain
-# file of another layout.
+# lists, so a port name may come in braces. TOP_CHAINS and TILE_CHAINS name
+# the chain files of another layout.
 chain_length() {
     local length
     length=$(awk -v port="scan_in[$2]" '{ gsub(/[{}]/, "", $1) } $1 == port { print $3 }' $1)
@@ -64,7 +70,7 @@ chain_length() {
 if [ "$level" = omu ]; then
     chains=38
     for chain in $(seq 0 31); do
-        chain_length build/omu_tile/scan_chains.txt $((chain % 4))
+        chain_length $tile_chains $((chain % 4))
     done
     for chain in $(seq 32 37); do
         chain_length ${TOP_CHAINS:-build/omu/scan_chains.txt} $chain
@@ -73,7 +79,7 @@ if [ "$level" = omu ]; then
 else
     chains=4
     for chain in $(seq 0 3); do
-        chain_length build/omu_tile/scan_chains.txt $chain
+        chain_length $tile_chains $chain
     done
     define=
 fi
