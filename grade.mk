@@ -22,7 +22,7 @@ $(eval $(call content_stamp,$(GRADE_TILE_BUILD)/synth/inputs.sha256,$(ECO_RTL) $
 $(GRADE_TILE_BUILD)/synth/synth.v: $(GRADE_TILE_BUILD)/synth/inputs.sha256
 	$(call synthesize,omu_tile,$(GRADE_TILE_BUILD)/synth,$(GRADE_TILE_SDC),$(ECO_RTL))
 
-GRADE_TILE_SETUP := $(FLOW_LIB) $(LEVELS) flow/omu_tile/setup.tcl $(GRADE_TILE_SDC)
+GRADE_TILE_SETUP := $(FLOW_LIB) $(LEVELS) flow/levels/$(GRADE_TILE).tcl flow/omu_tile/setup.tcl $(GRADE_TILE_SDC)
 $(eval $(call content_stamp,$(GRADE_TILE_BUILD)/floorplan.sha256,$(GRADE_TILE_BUILD)/synth/synth.v $(GRADE_TILE_SETUP) flow/omu_tile/floorplan.tcl flow/omu_tile/pdn.tcl))
 $(eval $(call content_stamp,$(GRADE_TILE_BUILD)/place.sha256,$(GRADE_TILE_BUILD)/floorplan.odb $(GRADE_TILE_SETUP) flow/omu_tile/place.tcl))
 $(eval $(call content_stamp,$(GRADE_TILE_BUILD)/cts.sha256,$(GRADE_TILE_BUILD)/place.odb $(GRADE_TILE_SETUP) flow/omu_tile/cts.tcl))
@@ -48,7 +48,7 @@ $(eval $(call content_stamp,$(GRADE_TOP_BUILD)/synth/inputs.sha256,$(ECO_RTL) $(
 $(GRADE_TOP_BUILD)/synth/synth.v: $(GRADE_TOP_BUILD)/synth/inputs.sha256
 	$(call synthesize,omu,$(GRADE_TOP_BUILD)/synth,$(GRADE_TOP_SDC),$(ECO_RTL),omu_tile)
 
-GRADE_TOP_SETUP := $(FLOW_LIB) $(LEVELS) flow/omu/setup.tcl $(GRADE_TOP_SDC) $(GRADE_TILE_VIEWS)
+GRADE_TOP_SETUP := $(FLOW_LIB) $(LEVELS) flow/levels/$(GRADE_TOP).tcl flow/omu/setup.tcl $(GRADE_TOP_SDC) $(GRADE_TILE_VIEWS)
 $(eval $(call content_stamp,$(GRADE_TOP_BUILD)/floorplan.sha256,$(GRADE_TOP_BUILD)/synth/synth.v $(GRADE_TOP_SETUP) flow/omu/floorplan.tcl flow/omu/pdn.tcl))
 $(eval $(call content_stamp,$(GRADE_TOP_BUILD)/place.sha256,$(GRADE_TOP_BUILD)/floorplan.odb $(GRADE_TOP_SETUP) flow/omu/place.tcl))
 $(eval $(call content_stamp,$(GRADE_TOP_BUILD)/cts.sha256,$(GRADE_TOP_BUILD)/place.odb $(GRADE_TOP_SETUP) flow/omu/cts.tcl))

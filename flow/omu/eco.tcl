@@ -61,7 +61,7 @@ report_taps repaired
 # since most of it is the wire's own. So each net over 40 um whose slowest
 # load reads over SLEW_FLOOR gets a buffer halfway along, between its driver
 # and its slow loads, which it then drives, in up to two rounds.
-set slew_floor 290.0
+set slew_floor [level_setting slew_floor 290.0]
 proc slow_loads {floor} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]

@@ -1,0 +1,23 @@
+# REPAIR
+# Placement, tree and global route repair aim 20 ps past zero. Hold repair may
+# take the kit's hold buffers: with BUFx2 alone the north band's centre held
+# 2,283 hold buffers and the first route ended with 193 violations there.
+dict set settings setup_margin 20
+dict set settings hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# USEFUL SKEW
+# The port slices' allocation registers, whose hit inputs are the top's
+# critical paths and whose outputs have time to spare.
+dict set settings skewed_registers {
+    g_column\[*\].u_port_slice.follow_q*/CLK
+    g_column\[*\].u_port_slice.request_q*/CLK
+    g_column\[*\].u_port_slice.head_tile_q*/CLK
+}
+
+# ECO ON THE ROUTED DATABASE
+# Setup repair on the extracted wires with 5 ps in hand. The slew step runs
+# more rounds, and from 270 ps, because sign-off read 330 ps on a net that the
+# flow's extraction left under 290 ps (grade run 4).
+dict set settings routed_setup_margin 5
+dict set settings slew_rounds 4
+dict set settings slew_floor 270.0
