@@ -2,7 +2,9 @@ Building
 ========
 
 The flow builds the tile ``omu_tile`` first, then the top ``omu`` around its
-views, then revision 1.1's ECO on the top's final layout. ``build/`` holds
+views, then revision 1.1's ECO on the top's final layout. The 1.1 GHz grade
+(``omu_tile_1100``, ``omu_1100``) runs the same stage scripts on revision
+1.1's RTL (``grade.mk``). ``build/`` holds
 everything that is built, and it may be a link to a larger disk. The tools
 are listed in the README and in ``tools/README.rst``.
 
@@ -30,12 +32,23 @@ Commands
    * - ``make hotspot-power``, ``make tile-hotspot-power``
      - each level's power and IR alone on the bench's hot-spot window
    * - ``make signoff``
-     - both levels and revision 1.1's ECO from a clean checkout to GDS, the
-       sign-off command on each of the three, the three hot-spot runs and
-       the project's own checks on the tile and both top layouts
+     - ``make signoff-release`` and then ``make signoff-1100``; each of the
+       two can also run alone, from a clean checkout of its own
+   * - ``make signoff-release``
+     - release 1.0's levels and revision 1.1's ECO from a clean checkout to
+       GDS, the sign-off command on each of the three, their hot-spot runs
+       and the project's own checks on the tile and both top layouts
+   * - ``make signoff-1100``
+     - the 1.1 GHz grade: both levels to GDS, release 1.0's top floorplan
+       for the frozen check, the sign-off command on both levels, their
+       hot-spot runs and their own checks
+   * - ``make grade``, ``make checks-1100``
+     - the grade's tile and top to GDS and views; the grade's own checks
+       and hot-spot runs
    * - ``make handoff``
-     - the hand-off views of both levels and of revision 1.1's top, read
-       back
+     - the hand-off views of both levels, of revision 1.1's top and of both
+       levels of the grade, read back (``make handoff-1100`` for the
+       grade's alone)
    * - ``make eco1``, ``make eco1-checks``
      - revision 1.1's ECO on release 1.0's top; its own checks
    * - ``make model``

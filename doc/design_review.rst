@@ -197,3 +197,64 @@ Second reading
        of 512 blocks; ``BASE`` changes only while the unit is idle and
        invalidates every buffered block.
      - ``errors`` (write while busy refused), ``random`` (fill addresses)
+
+The 1.1 GHz speed grade
+-----------------------
+
+The grade's limits and task were worked through against the budgets, with
+release 1.0's and revision 1.1's records, before its layout started. Rows G1
+to G5 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Port budgets given as the release's shares of the period (364, 455
+       and 409 ps) would relax the specification's budgets, and an L1 path
+       that used its 500 ps fails by up to 45.5 ps.
+     - serious
+     - The budgets stay at 400, 500 and 450 ps and APB 5 ns, so the block's
+       side of each port path loses the whole 91 ps.
+     - The ``sdc`` and ``slack`` checks of ``omu_1100``. The gap run lists
+       the port inputs that feed logic: ``call_ready[0]`` into
+       ``u_call_queue.in_ready`` at -29.1 ps on release 1.0's layout and
+       -54.1 ps on revision 1.1's (``runs/grade-gap.rst``).
+   * - G2
+     - Five levels in one ``make signoff`` take about 3.7 hours on 15 cores.
+     - moderate
+     - One target per grade (``signoff-release``, ``signoff-1100``), each
+       from its own clean checkout of one commit; the grade's target builds
+       from the release only the top floorplan that its frozen check starts
+       from, with the release tile's views that this floorplan reads.
+     - The records of the two runs (``runs/grade-signoff.rst``).
+   * - G3
+     - Crossings bounded at 909 ps: revision 1.1's ECO layout reaches 919 ps
+       on the APB address crossing into ``u_config.rdata_q`` through its tap
+       on address bit 7.
+     - serious
+     - No change to the bound. The grade synthesizes and places the
+       ``CALL_COUNT`` logic with ``u_config``.
+     - The gap run: -8.6 ps on revision 1.1's layout, +169.6 ps on release
+       1.0's (``runs/grade-gap.rst``). The ``constrained`` and ``slack``
+       checks of ``omu_1100`` in both modes.
+   * - G4
+     - The locked pending row ``*`` might admit no sign-off miss, since a key
+       is NAME:CHECK.
+     - none
+     - The row is the project's own, and the released levels' misses are
+       regressions to mend, never rows.
+     - ``signoff run --only lock`` at each level.
+   * - G5
+     - The grade keeps the top's grid, with 0.30 points of headroom at the
+       top's hot spot (1.73% scaled by 1.1 is 1.90% against 2.2%).
+     - moderate
+     - Bumps, pins and outline stay; the grid below the bumps may be
+       strengthened. The integration notes give the clock insertion delay
+       of both grades.
+     - The grade's hot-spot runs and IR maps, and the integration notes.
