@@ -269,7 +269,7 @@ build/signoff/omu-eco1.status: build/signoff/omu-eco1.sha256
 # a bound for the four tiles outside it. A partial run, in a folder of its own.
 HOTSPOT_TILE_MW := 8.15
 HOTSPOT_CORES ?= 3
-hotspot-power: gds
+hotspot-power: gds build/signoff/omu_tile.status
 	python3 scripts/hotspot_config.py signoff/omu.toml west omu_tile=$(HOTSPOT_TILE_MW) > build/omu_hotspot.toml
 	signoff run -j $(HOTSPOT_CORES) --only power,ir --out build/signoff/omu-hotspot build/omu_hotspot.toml
 

@@ -125,7 +125,7 @@ ECO_HOTSPOT_INPUTS := build/signoff/version.txt $(ECO_RTL) $(ECO_BENCH) $(filter
 	$(ECO_HOTSPOT_CONFIG) designs/$(ECO_LEVEL).json $(wildcard constraints/omu.*.sdc) $(ECO_LAYOUT) \
 	$(ECO_BUILD)/omu.gds $(TILE_BUILD)/omu_tile.gds $(TILE_VIEWS)
 $(eval $(call content_stamp,$(ECO_HOTSPOT).sha256,$(ECO_HOTSPOT_INPUTS)))
-$(ECO_HOTSPOT).status: $(ECO_HOTSPOT).sha256
+$(ECO_HOTSPOT).status: $(ECO_HOTSPOT).sha256 build/signoff/omu_tile.status
 	signoff run -j $(HOTSPOT_CORES) --only power,ir --out $(ECO_HOTSPOT) $(ECO_HOTSPOT_CONFIG) \
 	    > build/signoff_$(ECO_LEVEL)-hotspot.log 2>&1; echo $$? > $@
 	tail -n 3 build/signoff_$(ECO_LEVEL)-hotspot.log
