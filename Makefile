@@ -75,7 +75,7 @@ $(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth/inputs.sha256
 	$(call synthesize,omu,$(TOP_BUILD)/synth,constraints/omu.func.sdc,$(RTL),omu_tile)
 
 TOP_SETUP := $(FLOW_LIB) flow/levels.tcl flow/omu/setup.tcl constraints/omu.func.sdc $(TILE_VIEWS)
-TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/synth.v $(TOP_SETUP) flow/omu/floorplan.tcl flow/omu/pdn.tcl
+TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/synth.v $(TOP_SETUP) flow/omu/floorplan.tcl flow/omu/pdn.tcl flow/omu/ports.tcl
 TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.odb $(TOP_SETUP) flow/omu/place.tcl
 TOP_CTS_INPUTS := $(TOP_BUILD)/place.odb $(TOP_SETUP) flow/omu/cts.tcl
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/cts.odb $(TOP_SETUP) flow/omu/route.tcl

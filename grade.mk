@@ -49,7 +49,7 @@ $(GRADE_TOP_BUILD)/synth/synth.v: $(GRADE_TOP_BUILD)/synth/inputs.sha256
 	$(call synthesize,omu,$(GRADE_TOP_BUILD)/synth,$(GRADE_TOP_SDC),$(ECO_RTL),omu_tile)
 
 GRADE_TOP_SETUP := $(FLOW_LIB) $(LEVELS) flow/levels/$(GRADE_TOP).tcl flow/omu/setup.tcl $(GRADE_TOP_SDC) $(GRADE_TILE_VIEWS)
-$(eval $(call content_stamp,$(GRADE_TOP_BUILD)/floorplan.sha256,$(GRADE_TOP_BUILD)/synth/synth.v $(GRADE_TOP_SETUP) flow/omu/floorplan.tcl flow/omu/pdn.tcl))
+$(eval $(call content_stamp,$(GRADE_TOP_BUILD)/floorplan.sha256,$(GRADE_TOP_BUILD)/synth/synth.v $(GRADE_TOP_SETUP) flow/omu/floorplan.tcl flow/omu/pdn.tcl flow/omu/ports.tcl $(TOP_BUILD)/floorplan.def))
 $(eval $(call content_stamp,$(GRADE_TOP_BUILD)/place.sha256,$(GRADE_TOP_BUILD)/floorplan.odb $(GRADE_TOP_SETUP) flow/omu/place.tcl))
 $(eval $(call content_stamp,$(GRADE_TOP_BUILD)/cts.sha256,$(GRADE_TOP_BUILD)/place.odb $(GRADE_TOP_SETUP) flow/omu/cts.tcl))
 $(eval $(call content_stamp,$(GRADE_TOP_BUILD)/route.sha256,$(GRADE_TOP_BUILD)/cts.odb $(GRADE_TOP_SETUP) flow/omu/route.tcl))

@@ -21,3 +21,8 @@ dict set settings skewed_registers {
 dict set settings routed_setup_margin 5
 dict set settings slew_rounds 4
 dict set settings slew_floor 270.0
+
+# PINS
+# Release 1.0's top pins, shape for shape, so that the grade drops into the
+# release's place in the core.
+dict set settings pins_from build/omu/floorplan.def

@@ -1,4 +1,5 @@
 source flow/omu/setup.tcl
+source flow/omu/ports.tcl
 
 read_platform
 read_tile_views 1
@@ -151,7 +152,12 @@ set_io_pin_constraint -pin_names [lmap port $north_ports {get_name $port}] \
     -region top:[expr {$middle - 75}]-[expr {$middle + 75}]
 set west_ports [get_ports {pclk presetn apb_* test_mode scan_en scan_in* scan_out*}]
 set_io_pin_constraint -pin_names [lmap port $west_ports {get_name $port}] -region left:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance $margin
+set pins_from [level_setting pins_from {}]
+if {$pins_from eq ""} {
+    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance $margin
+} else {
+    copy_pins $pins_from
+}
 
 # POWER GRID
 source flow/omu/pdn.tcl
