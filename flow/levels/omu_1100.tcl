@@ -15,10 +15,13 @@ dict set settings skewed_registers {
 }
 
 # ECO ON THE ROUTED DATABASE
-# Setup repair on the extracted wires with 5 ps in hand. The slew step runs
+# Setup repair on the extracted wires with 5 ps in hand, twice, because the
+# route of the first pass's changes can slow other paths (grade run 6: +5.1 ps
+# on the repair's estimate, -39.8 ps on the new wires). The slew step runs
 # more rounds, and from 270 ps, because sign-off read 330 ps on a net that the
 # flow's extraction left under 290 ps (grade run 4).
 dict set settings routed_setup_margin 5
+dict set settings routed_setup_passes 2
 dict set settings slew_rounds 4
 dict set settings slew_floor 270.0
 

@@ -32,11 +32,13 @@ report_taps routed
 set routed_setup_margin [level_setting routed_setup_margin {}]
 if {$routed_setup_margin ne ""} {
     restore_port_buffers eco
-    puts "eco: routed setup WNS [format %.1f [worst_slack -max]] ps"
-    edits_begin
-    repair_timing -setup -setup_margin $routed_setup_margin
-    edits_finish $rules
-    puts "eco: repaired setup WNS [format %.1f [worst_slack -max]] ps"
+    for {set pass 1} {$pass <= [level_setting routed_setup_passes 1]} {incr pass} {
+        puts "eco: pass $pass, routed setup WNS [format %.1f [worst_slack -max]] ps"
+        edits_begin
+        repair_timing -setup -setup_margin $routed_setup_margin
+        edits_finish $rules
+        puts "eco: pass $pass, repaired setup WNS [format %.1f [worst_slack -max]] ps"
+    }
 }
 
 # HOLD ON EXTRACTED WIRES
