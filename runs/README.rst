@@ -303,3 +303,95 @@ blocks break, and area the placed cell area with the utilisation.
      - 0
      - 8,069 um2
      - ``omu-eco1.rst``
+   * - grade gap
+     - ``omu_tile`` and ``omu`` of release 1.0, ``omu`` of revision 1.1
+     - timing only, at the grade's 909 ps constraints, no new layout
+     - tile -26.6, top -49.0 (flat), revision 1.1 -54.1 (flat)
+     - not measured
+     - +27.6, +18.8, +17.6 (SS)
+     - release layouts
+     - release layouts
+     - release layouts
+     - ``grade-gap.rst``
+   * - grade tile 1
+     - ``omu_tile_1100``
+     - sign-off at 16cf2d2, all checks passed but ``record``
+     - +50.9
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 4,635 um2
+     - ``grade-1.rst``
+   * - grade 1
+     - ``omu_1100``
+     - stopped in the ECO stage: 193 route violations in the north band's
+       centre
+     - -12.8 (flow's estimate at route)
+     - -45.6 (flow's estimate)
+     - +9.7 (flow's estimate)
+     - not recorded
+     - 193
+     - not recorded
+     - ``grade-1.rst``
+   * - grade 2
+     - ``omu_1100``
+     - final DEF; sign-off timing only: setup and slew fail
+     - -20.1
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - ``grade-1.rst``
+   * - grade 3
+     - ``omu_1100``
+     - final DEF; the close stage's port buffers take setup below zero
+     - -13.8 (flow's estimate)
+     - -49.9 (flow's estimate)
+     - +5.1 (flow's estimate)
+     - not recorded
+     - 0
+     - not recorded
+     - ``grade-1.rst``
+   * - grade 4
+     - ``omu_1100``
+     - final DEF; sign-off timing only: slack passes, one slew pin over
+     - +7.7
+     - 0
+     - +6.5 (FF)
+     - not recorded
+     - 0
+     - not recorded
+     - ``grade-1.rst``
+   * - grade 5
+     - ``omu_1100``
+     - clean run at 9d26178; sign-off stopped after frozen failed on 1,073
+       pins
+     - +5.8 (flow's estimate); slack check passed
+     - 0
+     - +7.9 (flow's estimate)
+     - not recorded
+     - 0
+     - not recorded
+     - ``grade-1.rst``
+   * - grade 6
+     - ``omu_1100``
+     - clean run at 61b3d43 with release 1.0's pins; stopped before sign-off
+     - -39.9 (flow's estimate)
+     - -567.3 (flow's estimate)
+     - +6.6 (flow's estimate)
+     - not recorded
+     - 0
+     - not recorded
+     - ``grade-1.rst``
+   * - grade 7
+     - ``omu_1100``
+     - run 6's route with two routed setup passes (717b207)
+     - +7.4 (flow's estimate)
+     - 0
+     - +6.6 (flow's estimate)
+     - not recorded
+     - 0
+     - not recorded
+     - ``grade-1.rst``

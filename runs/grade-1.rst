@@ -1,4 +1,4 @@
-Grade runs 1 to 4: closing the top at 909 ps
+Grade runs 1 to 7: closing the top at 909 ps
 ============================================
 
 Each run below is one layout of the grade's top, built in the working build
@@ -112,8 +112,58 @@ port registers within 26.4 ps of the mean arrival against 45.5 ps)::
 ``slew_eco36330`` was placed by the slew step's third round, halfway along a
 chain of slew buffers. The flow's extraction read its input under 290 ps
 after the fourth round, and sign-off read 330 ps. The fix, in 9d26178, starts
-the grade's slew step at 270 ps. That layout is the one signed off
-(``runs/grade-signoff.rst``).
+the grade's slew step at 270 ps.
+
+Run 5: the first clean run
+--------------------------
+
+``make signoff-1100`` from a clean clone of 9d26178. The layout matched run
+4's up to the slew step, which now took 59, 32, 12 and 0 nets, and the close
+stage ended at +5.8 ps. The tile signed off (SIGNOFF PASS, 26 checks). The
+top's run failed its frozen check, with slack, electrical, clocks, equiv,
+LVS and grid passing::
+
+    FAIL  frozen       2 of 4 items passed, 212 s
+      fail pins: 1073 changes: apb_paddr[10] (was M4 0.0 170.592 0.084 170.616, is M4 0.0 171.456 0.084 171.48), ...
+      fail pin_order: 1013 changes: ...
+    PASS  electrical   13 of 13 items passed, 1006 s
+    PASS  slack        42 of 42 items passed, 1007 s
+
+The pin placer works from the level's own netlist, so the grade's top got
+pins of its own. The top's hot-spot run also failed, as it started beside
+the tile's sign-off and found no tile report (``macro.report: there is no
+file build/signoff/omu_tile_1100/report.json``). The fixes: the tops'
+hot-spot runs wait for the tile's run (f5f2fac), and the grade's floorplan
+copies every pin of release 1.0's top floorplan, layer and shape to the
+database unit (``copy_pins``, 61b3d43). The copied pins equal the release's
+in all 1,541 pins.
+
+Run 6: release 1.0's pins
+-------------------------
+
+``make signoff-1100`` from a clean clone of 61b3d43. With the release's pins
+the route ended at -73.0 ps (``cfg_threshold`` into ``u_tile7``, port
+slices), against -38.5 ps with the grade's own pins. The ECO restored 5 port
+buffers and its setup repair reached +5.1 ps on its own estimate, but the
+wires routed for its 58 changes put new paths at -39.8 ps, from
+``u_reset_tree.centre_q[2]`` into ``u_config.tile_threshold_q``, which were
+not among the repair's violators. The close stage ended at -39.9 ps (TNS
+-567.3 ps). The run was stopped before the top's sign-off.
+
+Run 7: a second routed pass
+---------------------------
+
+Run 6's route in the working build folder, with the routed setup repair run
+twice (717b207)::
+
+    eco: pass 1, routed setup WNS -45.0 ps
+    eco: pass 1, repaired setup WNS -39.8 ps
+    eco: pass 2, routed setup WNS -39.8 ps
+    eco: pass 2, repaired setup WNS 7.4 ps
+
+Slew 4 nets, then 0; hold +6.3 ps. The close stage found no port without a
+buffer and no routing violation, and ended at +7.4 ps, hold +6.6 ps. The
+clean run of 717b207 (``runs/grade-signoff.rst``) builds this layout.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +198,21 @@ the grade's slew step at 270 ps. That layout is the one signed off
      - +7.7 ps, hold +6.5 ps
      - not run
      - 1 slew pin over
+   * - 5
+     - 0
+     - +5.8 ps
+     - 42 of 42 slack items pass; frozen fails on pins
+     - not run
+     - 13 of 13 pass
+   * - 6
+     - 0
+     - -39.9 ps
+     - not run
+     - not run
+     - not run
+   * - 7
+     - 0
+     - +7.4 ps
+     - in ``runs/grade-signoff.rst``
+     - in ``runs/grade-signoff.rst``
+     - in ``runs/grade-signoff.rst``
