@@ -90,6 +90,59 @@ release's port budgets, but a chip that timed its call ports or
 ``apb_prdata`` against release 1.0's models with little margin should time
 them again with revision 1.1's.
 
+1.1 GHz grade
+-------------
+
+The grade is a second implementation of revision 1.1 for a 1.1 GHz core
+clock (909 ps), with levels ``omu_tile_1100`` and ``omu_1100``. Its function,
+registers and ``ID`` (0x4F4D0101) are revision 1.1's. It keeps release
+1.0's outline, bumps, ports, pin shapes and pin order, so it drops into the
+same place in the core, and its tiles keep the release's outline and places
+in the row. The core port budgets are the same picoseconds as at 1.0 GHz
+(hits 400 ps, fill 500 ps, results and calls 450 ps, APB 5 ns), counted from
+the block's mean clock arrival.
+
+The chip balances its clock to the block's insertion delay, the mean arrival
+at the top's registers, which the port budgets also count from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - SS
+     - TT
+     - FF
+     - run
+   * - release 1.0
+     - 428.1 ps
+     - 320.6 ps
+     - 259.8 ps
+     - top run 8 (ECO run 3's build)
+   * - revision 1.1
+     - 428.6 ps
+     - 321.0 ps
+     - 260.1 ps
+     - ECO run 3
+   * - 1.1 GHz grade
+     - 415.0 ps
+     - 310.8 ps
+     - 252.3 ps
+     - grade run 4, with the grade's own pins; the final layout's figure
+       comes from grade 8's clocks check, not yet run
+
+The grade is not yet signed off (``runs/grade-signoff.rst``), so its views
+are not yet handed off. ``make handoff-1100`` will write them as the
+release's, into ``build/handoff/omu_tile_1100`` and
+``build/handoff/omu_1100``, under the module names ``omu_tile`` and ``omu``:
+GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF
+per corner, SDC per mode, the virus and hot-spot activity and the IR maps.
+On the hot-spot
+window at 1.1 GHz the top draws 98.5 mW, with every tile at 8.64 mW, and its
+static IR drop is 1.82% on VSS and 1.01% on VDD against the 2.2% that the
+grade allots to the top; the tile alone drops 0.106% on that window against
+its 0.2%. The virus power and IR of the whole top come from grade 8's
+sign-off run.
+
 Views
 -----
 

@@ -1,0 +1,101 @@
+Clean runs of both grades
+=========================
+
+``make signoff`` now runs two targets, ``make signoff-release`` and ``make
+signoff-1100``, and each was started in a clean clone of its own, side by
+side, with ``SIGNOFF_FLAGS=--record``. Neither finished in this session, for
+the reasons below, so the grade is not yet signed off at one commit.
+
+The grade: clone at 61b3d43, then 717b207
+-----------------------------------------
+
+The clone was made at 61b3d43 and ran until grade run 6's layout showed
+setup at -39.9 ps (``runs/grade-1.rst``). It was moved to 717b207 and ``make
+signoff-1100`` started again in it. The content stamps rebuilt the top from
+its floorplan, as its settings file had changed, and ran the tile's sign-off
+again, as the first run was stopped before writing its status. The release's
+tile and top floorplan and the grade's tile, whose inputs are the same at
+both commits, were kept. The top's layout equals grade run 7's in the
+working build folder (``close.def`` byte for byte).
+
+Grade tile 2::
+
+    SIGNOFF PASS omu_tile_1100: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +50.9 ps at SS, hold +8.8 ps at FF, 4.91 mW, IR 0.097% (0.68 mV)
+against 0.2%, 21,530 cells from synthesis, 28,059 placed, 4,635 um2 of
+cells in 7,344.5 um2. The layout equals grade tile 1's (``route.def`` byte
+for byte). Its hot-spot run drew 8.64 mW with IR 0.106% (0.74 mV).
+
+Grade 8, the top: the first sign-off run passed eleven checks and was then
+killed by the kernel, out of memory, while the release's top run, its own
+flat timing sessions and the grade's own checks ran beside it::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed, 951 s
+    PASS  corners      11 of 11 items passed, 951 s
+    Killed
+
+Its timing reports give setup +4.5 ps at SS (+134.6 ps TT, +198.1 ps FF)
+and hold +8.8 ps at FF (+20.0 ps SS). The frozen check confirms that the
+ports, pins, pin order and outline are release 1.0's. A second sign-off run of the top was started in the same clone with the
+machine to itself; it had not finished when this record was written.
+
+The top's hot-spot run at 1.1 GHz passed: 98.53 mW with every tile at 8.64
+mW, IR VDD 1.01% (7.04 mV), VSS 1.82% (12.75 mV) against 2.2%.
+
+The grade's own checks on this layout, run by ``make signoff-1100`` after
+the sign-off runs, on the sign-off run's netlist and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - tile 4 chains (1,591 to 1,592 flops), top 38 chains, all pass
+   * - four-state reset
+     - BENCH PASS (revision 1.1's RTL and bench)
+   * - flat timing, func
+     - SS setup +0.1 ps, hold +20.5 ps; FF setup +188.9 ps, hold +5.0 ps
+   * - flat timing, shift
+     - SS setup +236.0 ps, hold +20.5 ps; FF setup +531.7 ps, hold +5.0 ps
+   * - clock taps
+     - 12 taps 2.6, 2.1 and 3.1 ps apart at SS, TT and FF
+   * - clock tree
+     - taps 2.7 ps and tile clock pins 2.5 ps apart at SS; top clk
+       insertion mean 447.7 ps, 78.4 ps of skew over 8,128 flops
+   * - SLVT share
+     - tile 0.9% (265 of 28,059), top 12.9% (7,151 of 55,253)
+   * - floorplan
+     - both levels pass: tile 61.13 x 120.15 um, top 741.96 x 185.49 um,
+       channels 9.72 um
+
+The release: clone at 61b3d43
+-----------------------------
+
+``make signoff-release`` rebuilt release 1.0 and revision 1.1 from a clean
+clone of 61b3d43. The tile's routed DEF, the top's final DEF and revision
+1.1's final DEF are byte for byte those of the release build (ECO run 3's),
+and the tile's recorded figures equal ``runs/signoff.csv`` (the record left
+it unchanged). Tile run 9: SIGNOFF PASS, 26 checks. Top run 9 passed 25
+checks (slack, LVS, equiv, IR, power, mutants, coverage and the rest) and
+was stopped in its DRC check, with revision 1.1's run not yet started, to
+give the grade's top the machine. The commits after 61b3d43 change no file
+that the release's stages run: the grade's branch of ``flow/omu/eco.tcl``
+and the grade's settings file.
+
+The pictures ``doc/omu_tile_1100.png`` and ``doc/omu_1100.png`` are drawn
+from these layouts (``make pictures-1100``), and the IR maps of the grade's
+tile and of both hot-spot runs (``doc/omu_tile_1100_*.png``,
+``doc/omu_1100_hotspot_*.png``) from these runs by ``scripts/ir_map.py``.
+
+What is left
+------------
+
+* The grade's top sign-off run to finish, then ``make handoff`` for the
+  grade's views.
+* One clean ``make signoff`` at one commit for all five levels, or its two
+  targets each from a clean clone of that commit, without the two running
+  side by side on one machine of 47 GB.
