@@ -79,3 +79,29 @@ omu_tile,setup_slack_ns,0.06438
 omu_tile,synth_cells,21418
 omu_tile,timed_endpoints,26140
 omu_tile,wire_length_um,171632
+omu_tile_1100,bench_cycles,2003
+omu_tile_1100,bench_fill_bus_busy_pct,97
+omu_tile_1100,bench_fill_bus_busy_pct_hotspot_east,97.5
+omu_tile_1100,bench_fill_bus_busy_pct_hotspot_west,97.2
+omu_tile_1100,bench_hits_per_cycle,8
+omu_tile_1100,bench_hits_per_cycle_hotspot_east,5.067
+omu_tile_1100,bench_hits_per_cycle_hotspot_west,5.285
+omu_tile_1100,bench_hits_per_cycle_random,1.464
+omu_tile_1100,bench_hotspot_east_end_ns,1356.4
+omu_tile_1100,bench_hotspot_east_start_ns,992.4
+omu_tile_1100,bench_hotspot_west_end_ns,701.2
+omu_tile_1100,bench_hotspot_west_start_ns,337.2
+omu_tile_1100,bench_workload_end_ns,1320
+omu_tile_1100,bench_workload_start_ns,410
+omu_tile_1100,cell_area_um2,4634.98
+omu_tile_1100,core_area_um2,6957.63
+omu_tile_1100,die_area_um2,7344.53
+omu_tile_1100,excepted_endpoints,0
+omu_tile_1100,exceptions,4
+omu_tile_1100,hold_slack_ns,0.008786
+omu_tile_1100,period_ns,0.909
+omu_tile_1100,power_mw,4.91165
+omu_tile_1100,setup_slack_ns,0.050877
+omu_tile_1100,synth_cells,21530
+omu_tile_1100,timed_endpoints,26140
+omu_tile_1100,wire_length_um,168596
