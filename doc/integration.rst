@@ -140,8 +140,8 @@ On the hot-spot
 window at 1.1 GHz the top draws 98.5 mW, with every tile at 8.64 mW, and its
 static IR drop is 1.82% on VSS and 1.01% on VDD against the 2.2% that the
 grade allots to the top; the tile alone drops 0.106% on that window against
-its 0.2%. The virus power and IR of the whole top come from grade 8's
-sign-off run.
+its 0.2%. At the virus power grade 8's sign-off run drops 0.78% on VDD and
+1.30% on VSS.
 
 Views
 -----

@@ -40,7 +40,25 @@ flat timing sessions and the grade's own checks ran beside it::
 Its timing reports give setup +4.5 ps at SS (+134.6 ps TT, +198.1 ps FF)
 and hold +8.8 ps at FF (+20.0 ps SS). The frozen check confirms that the
 ports, pins, pin order and outline are release 1.0's. A second sign-off run of the top was started in the same clone with the
-machine to itself; it had not finished when this record was written.
+machine to itself. When this record was written it had passed 27 checks,
+every one it had finished, and was still in its DRC check, with levels,
+goals and record to follow::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed, 1688 s
+    PASS  ir           2 of 2 items passed, 1744 s
+    PASS  mutants      2 of 2 items passed, 2316 s
+
+Its IR logs give 0.78% (5.48 mV) on VDD and 1.30% (9.12 mV) on VSS at the
+virus power, against 2.2%, with each tile counted at its own run's 4.91 mW.
+The mutants passed with three survivors: 0 and 100, which release 1.0's and
+revision 1.1's runs also leave and which ``tb/README.rst`` shows equivalent,
+and 104 (``omu_slot_manager.sv:201``, ``beat_last`` stuck at 0 in
+``!beat_last``, in ``u_tile1.u_slots.beat_taken``), which revision 1.1's run
+at 1.0 GHz caught and which is not yet traced.
 
 The top's hot-spot run at 1.1 GHz passed: 98.53 mW with every tile at 8.64
 mW, IR VDD 1.01% (7.04 mV), VSS 1.82% (12.75 mV) against 2.2%.
@@ -94,8 +112,9 @@ tile and of both hot-spot runs (``doc/omu_tile_1100_*.png``,
 What is left
 ------------
 
-* The grade's top sign-off run to finish, then ``make handoff`` for the
-  grade's views.
+* The grade's top sign-off run to finish (DRC, levels, goals, record), then
+  ``make handoff-1100`` for the grade's views.
+* Mutant 104 to be traced and given a test that catches it at 909 ps.
 * One clean ``make signoff`` at one commit for all five levels, or its two
   targets each from a clean clone of that commit, without the two running
   side by side on one machine of 47 GB.
