@@ -395,3 +395,13 @@ blocks break, and area the placed cell area with the utilisation.
      - 0
      - not recorded
      - ``grade-1.rst``
+   * - grade 8
+     - ``omu_1100``
+     - clean run at 717b207, sign-off run alone: SIGNOFF PASS, 29 checks
+     - +4.5
+     - 0
+     - +8.8 (FF)
+     - not recorded
+     - 0
+     - not recorded
+     - ``grade-signoff.rst``

@@ -3,8 +3,11 @@ Clean runs of both grades
 
 ``make signoff`` now runs two targets, ``make signoff-release`` and ``make
 signoff-1100``, and each was started in a clean clone of its own, side by
-side, with ``SIGNOFF_FLAGS=--record``. Neither finished in this session, for
-the reasons below, so the grade is not yet signed off at one commit.
+side, with ``SIGNOFF_FLAGS=--record``. The grade's target signed off both
+levels at 717b207 (grade tile 2 and grade 8), and again ran at ad703da
+(grade tile 3 and grade 9, below); the release's target has not yet run to
+its end at either commit, so the five levels are not yet signed off at one
+commit.
 
 The grade: clone at 61b3d43, then 717b207
 -----------------------------------------
@@ -60,6 +63,18 @@ and 104 (``omu_slot_manager.sv:201``, ``beat_last`` stuck at 0 in
 ``!beat_last``, in ``u_tile1.u_slots.beat_taken``), which revision 1.1's run
 at 1.0 GHz caught and which is not yet traced.
 
+The second run then finished, its status 0::
+
+    SIGNOFF PASS omu_1100: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+with setup +4.5 ps at SS and hold +8.8 ps at FF, 64.31 mW at the virus power
+of 1.1 GHz, IR 1.30% (9.115 mV) on VSS against 2.2%, a mean clock insertion
+at the registers of 416.0, 310.7 and 251.0 ps at SS, TT and FF, and 27.3 ps
+of skew between the port registers. Its log and figure rows were kept only in
+the clone's build folder, which did not outlast the machine, so
+``runs/signoff.csv`` holds no ``omu_1100`` rows yet; the next recorded run
+writes them.
+
 The top's hot-spot run at 1.1 GHz passed: 98.53 mW with every tile at 8.64
 mW, IR VDD 1.01% (7.04 mV), VSS 1.82% (12.75 mV) against 2.2%.
 
@@ -109,12 +124,56 @@ from these layouts (``make pictures-1100``), and the IR maps of the grade's
 tile and of both hot-spot runs (``doc/omu_tile_1100_*.png``,
 ``doc/omu_1100_hotspot_*.png``) from these runs by ``scripts/ir_map.py``.
 
+The grade again: clone at ad703da
+---------------------------------
+
+The commits after 717b207 change only records (README, ``doc/``, ``runs/``),
+so the layouts are those of grade tile 2 and grade 8. ``make signoff-1100
+SIGNOFF_FLAGS=--record`` started at 12:58 UTC in a fresh clone of ad703da,
+with the machine to itself.
+
+* Grade tile 3: ``SIGNOFF PASS omu_tile_1100: 26 passed`` at 13:59, every
+  figure that of grade tile 2 (setup +50.9 ps at SS, hold +8.8 ps at FF,
+  4.91 mW, IR 0.097%, 28,059 placed cells); the record left
+  ``runs/signoff.csv`` unchanged.
+* The tile's hot-spot run drew 8.64 mW, and the top's 98.53 mW, as before.
+* Grade 9, the top's sign-off run, started at about 14:00 and had passed 18
+  checks by 14:45 (frozen, equiv, LVS, slack, corners, electrical, bench,
+  coverage, rtl, macros, IR, sdc among them), none failed, with mutants and
+  DRC still running when this record was written. The grade's own checks
+  follow it in the same target.
+
+The release's target was started in its own clone of ad703da at 12:55 and
+stopped three minutes later, in its tile's clock tree stage: the two
+targets side by side ran out of memory before (above), and the session's
+time left room for one.
+
+Mutant 104
+----------
+
+The mutant changes ``(fill_state[slot] == FILL_FIRST) && !beat_last`` to
+``... && !1'b0`` in the slot manager of tile 1, so that a stray last beat
+is taken as the first half of a fill. A probe built the bench in Verilator
+with that change made in the module itself, so in all eight tiles: the
+``core_reset`` run fails at both periods, with 95 errors at 1.0 ns and 60
+at 0.909 ns. Release 1.0's draw, whose mutant is in tile 1 alone, is caught
+by ``core_reset`` at 1.0 ns (``tb/README.rst``). A likely cause,
+not verified: at 0.909 ns the run's stimulus falls on other cycles against
+the 10 ns APB clock, and the core reset no longer leaves an old last beat in
+flight to tile 1. The bench is
+locked for the grade, so no test was added; the survivor stays listed as a
+weakness of the bench at 909 ps. The probe of tile 1 alone at 0.909 ns was
+not run.
+
 What is left
 ------------
 
-* The grade's top sign-off run to finish (DRC, levels, goals, record), then
-  ``make handoff-1100`` for the grade's views.
-* Mutant 104 to be traced and given a test that catches it at 909 ps.
+* Grade 9 to run to its end, with its own checks, and ``make
+  handoff-1100`` for the grade's views.
+* ``make signoff-release`` from a clean clone of the same commit, alone on
+  the machine.
+* Mutant 104: a ``core_reset`` variant that leaves a last beat in flight at
+  909 ps, once the bench may change.
 * One clean ``make signoff`` at one commit for all five levels, or its two
   targets each from a clean clone of that commit, without the two running
   side by side on one machine of 47 GB.
