@@ -177,3 +177,9 @@ What is left
 * One clean ``make signoff`` at one commit for all five levels, or its two
   targets each from a clean clone of that commit, without the two running
   side by side on one machine of 47 GB.
+
+Grade 9 ended: ``SIGNOFF PASS omu_1100: 29 passed; not applicable: lock,
+antenna, rebuilt, faults, record``, and ``make signoff-1100`` exited 2,
+because the top's scan-shift check (``build/checks/omu_1100/scan.log``)
+failed with no cause written in its log; the other own checks passed (flat
+func SS setup +0.1 ps, FF hold +5.0 ps). The scan failure is open, untraced.
