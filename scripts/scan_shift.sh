@@ -8,6 +8,20 @@ tile_def=${TILE_DEF:-build/omu_tile/route.def}
 tile_chains=${TILE_CHAINS:-build/omu_tile/scan_chains.txt}
 tile_views=${TILE_VIEWS:-build/omu_tile/views}
 mkdir -p $work
+
+# STEPS
+# Each step writes its own log. A step that fails names itself, its exit
+# status and the end of its log here, so that the check's log shows the cause.
+step() {
+    local log=$1 status=0
+    shift
+    "$@" >> $log 2>&1 || status=$?
+    if [ $status -ne 0 ]; then
+        echo "scan shift: '$1' failed with exit status $status; the end of $log:" >&2
+        tail -n 30 $log >&2
+        exit $status
+    fi
+}
 library=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # CELL MODELS
@@ -26,7 +40,8 @@ for group in AO OA SIMPLE INVBUF; do
     done
 done
 reads="$reads read_liberty -ignore_miss_func $library/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib;"
-yosys -q -p "$reads write_verilog -noattr $cells/liberty.v" > $cells/yosys.log 2>&1
+: > $cells/yosys.log
+step $cells/yosys.log yosys -q -p "$reads write_verilog -noattr $cells/liberty.v"
 cat $cells/liberty.v - > $work/cells.v <<'MODEL'
 module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
   reg enable;
@@ -42,13 +57,14 @@ MODEL
 if [ -n "${NETLIST:-}" ]; then
     netlists=$NETLIST
 else
+    : > $work/netlist.log
     LEVEL=$level DEF=$def OUT=$work/$level.v TILE_VIEWS=$tile_views \
-        openroad -no_splash -exit scripts/write_netlist.tcl > $work/netlist.log 2>&1
+        step $work/netlist.log openroad -no_splash -exit scripts/write_netlist.tcl
     netlists="$work/$level.v"
 fi
 if [ "$level" = omu ]; then
     LEVEL=omu_tile DEF=$tile_def OUT=$work/omu_tile.v \
-        openroad -no_splash -exit scripts/write_netlist.tcl >> $work/netlist.log 2>&1
+        step $work/netlist.log openroad -no_splash -exit scripts/write_netlist.tcl
     netlists="$netlists $work/omu_tile.v"
 fi
 
@@ -93,7 +109,8 @@ if [ "$level" = omu ]; then
     printf '`verilator_config\nhier_block -module "omu_tile"\n' > $work/hierarchy.vlt
     config="--hierarchical $work/hierarchy.vlt"
 fi
-verilator --binary --timing -j ${THREADS:-8} -O1 --x-initial unique -Wno-fatal -Wno-lint -Wno-style $config \
+: > $work/verilator.log
+step $work/verilator.log verilator --binary --timing -j ${THREADS:-8} -O1 --x-initial unique -Wno-fatal -Wno-lint -Wno-style $config \
     -DCHAINS=$chains $define --top-module scan_shift_tb --Mdir $work/obj \
-    scripts/scan_shift_tb.sv $work/cells.v $netlists > $work/verilator.log 2>&1
+    scripts/scan_shift_tb.sv $work/cells.v $netlists
 $work/obj/Vscan_shift_tb +lengths=$work/lengths.hex +verilator+rand+reset+2 | tee $work/shift.log
