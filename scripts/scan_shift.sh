@@ -102,7 +102,12 @@ fi
 
 # SIMULATION
 # At the top the tile is compiled once as a block of its own, since eight
-# inlined copies take Verilator far longer.
+# inlined copies take Verilator far longer. Verilator's makefile for such a
+# build names the block's Verilog and its makefile as two targets of one rule,
+# which a parallel make runs twice at once: the two runs then rewrite the
+# block's precompiled header under each other's compiler, which ends in a bus
+# error. So the block is verilated first by a make of one job, and only then
+# is everything compiled in parallel.
 rm -rf $work/obj
 config=""
 if [ "$level" = omu ]; then
@@ -110,7 +115,13 @@ if [ "$level" = omu ]; then
     config="--hierarchical $work/hierarchy.vlt"
 fi
 : > $work/verilator.log
-step $work/verilator.log verilator --binary --timing -j ${THREADS:-8} -O1 --x-initial unique -Wno-fatal -Wno-lint -Wno-style $config \
+step $work/verilator.log verilator --main --exe --timing -j ${THREADS:-8} -O1 --x-initial unique -Wno-fatal -Wno-lint -Wno-style $config \
     -DCHAINS=$chains $define --top-module scan_shift_tb --Mdir $work/obj \
     scripts/scan_shift_tb.sv $work/cells.v $netlists
+if [ "$level" = omu ]; then
+    step $work/verilator.log make -j 1 -C $work/obj -f Vscan_shift_tb_hier.mk Vomu_tile/Vomu_tile.mk
+    step $work/verilator.log make -j ${THREADS:-8} -C $work/obj -f Vscan_shift_tb_hier.mk hier_build
+else
+    step $work/verilator.log make -j ${THREADS:-8} -C $work/obj -f Vscan_shift_tb.mk
+fi
 $work/obj/Vscan_shift_tb +lengths=$work/lengths.hex +verilator+rand+reset+2 | tee $work/shift.log
