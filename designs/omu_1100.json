@@ -74,7 +74,7 @@
       "+test=sameray",
       "+test=miss",
       "+test=backpressure",
-      "+test=core_reset",
+      "+test=core_reset +seed=2",
       "+test=apb_reset",
       "+test=errors",
       "+test=hotspot",
