@@ -405,3 +405,26 @@ blocks break, and area the placed cell area with the utilisation.
      - 0
      - not recorded
      - ``grade-signoff.rst``
+   * - grade tile 3, grade 9
+     - ``omu_tile_1100``, ``omu_1100``
+     - clean ``make signoff-1100`` at ad703da: both SIGNOFF PASS, grade 8's
+       figures; the top's scan-shift check failed with no cause logged
+     - +50.9, +4.5
+     - 0
+     - +8.8 (FF)
+     - not recorded
+     - 0
+     - 4,635 um2; 7,618 um2
+     - ``grade-signoff.rst``
+   * - grade tile 4, grade 10
+     - ``omu_tile_1100``, ``omu_1100``
+     - clean ``make signoff-1100`` at 519df25: both SIGNOFF PASS, grade 8's
+       figures; the top's scan-shift check failed on a compiler race, traced
+       and fixed in 16c904f; mutant 104 traced to the bench seed
+     - +50.9, +4.5
+     - 0
+     - +8.8 (FF)
+     - not recorded
+     - 0
+     - 4,635 um2; 7,618 um2
+     - ``grade-signoff.rst``

@@ -183,3 +183,63 @@ antenna, rebuilt, faults, record``, and ``make signoff-1100`` exited 2,
 because the top's scan-shift check (``build/checks/omu_1100/scan.log``)
 failed with no cause written in its log; the other own checks passed (flat
 func SS setup +0.1 ps, FF hold +5.0 ps). The scan failure is open, untraced.
+
+Grade 10: clone at 519df25
+--------------------------
+
+519df25 adds to the scan shift check a report of the step that fails, with
+its exit status and the end of its log. ``make signoff-1100
+SIGNOFF_FLAGS=--record`` ran in a fresh clone of 519df25 from 17:31 to 19:01
+UTC (90 min), with the machine to itself, and exited 2.
+
+* Grade tile 4: ``SIGNOFF PASS omu_tile_1100: 26 passed``, every figure that
+  of grade tile 2. The tile's hot-spot run drew 8.64 mW, the top's 98.53 mW.
+* Grade 10, the top: ``SIGNOFF PASS omu_1100: 29 passed; not applicable:
+  lock, antenna, rebuilt, faults, record``, with every figure that of grade 8
+  (setup +4.5 ps, hold +8.8 ps, 64.31 mW) and the same three mutation
+  survivors, 0, 100 and 104.
+* The own checks: the tile's four chains shift, and the four-state reset,
+  flat timing (func SS +0.1 ps setup, FF +5.0 ps hold), clock taps (2.6, 2.1
+  and 3.1 ps at SS, TT and FF), clock tree, SLVT share (0.9% and 12.9%) and
+  floorplan pass, as at grade 9.
+* The top's scan-shift check failed again, and its log now gave the cause::
+
+    scan shift: 'verilator' failed with exit status 1; the end of build/checks/omu_1100/scan/verilator.log:
+    c++: internal compiler error: Bus error signal terminated program cc1plus
+    cc1plus: error: one or more PCH files were found, but they were invalid
+    <command-line>: fatal error: Vomu_tile__pch.h.fast: No such file or directory
+
+Diagnosis. The top is compiled with the tile as a hierarchical block.
+Verilator's generated makefile for that build names the block's Verilog and
+the block's makefile as two targets of one rule, and the parallel make of
+``--binary`` ran that rule twice at once: the log shows the block verilated
+twice and its library built by two makes. The second run rewrote the
+block's precompiled header while the first run's compilers were reading it,
+which ended in the bus error. The race depends on the order of the jobs,
+which is why the same check passed at grade 8 and failed at grades 9 and 10;
+grade 9's log kept no cause, so that it was the same race is likely but not
+shown.
+
+Fix (16c904f). The check verilates without building, makes the block's
+makefile with one job, and only then compiles everything in parallel. On
+grade 10's layout the fixed check verilated the block once and shifted all
+38 chains (``38 passed, 0 failed``, 182 s). The release's top runs the same
+script and gains the same fix.
+
+Mutant 104. Grade 10's mutation run builds one bench with every mutant
+behind a switch, which can be run by hand. With mutant 104 on, in tile 1
+alone, ``core_reset`` passes at 0.909 and 0.91 ns and fails at 0.92, 0.95,
+1.0 (6 errors), 1.05 and 1.1 ns, for simulator seeds 1 to 3. At 0.909 ns the
+test leaves 13 requests from before the reset to send their last beats
+early, at 1.0 ns 17; the fault shows only where such a beat reaches a tile-1
+slot waiting for its first half, and seed 1's schedule at 0.909 ns has none.
+The bench's own seed changes the schedule: with mutant 104 on at 0.909 ns,
+``core_reset`` fails with seeds 2, 3, 5 and 7 and passes with 4 and 6. With
+seed 2 it also fails with mutants 28 and 92, the two that ``core_reset``
+caught in grade 10's run, and without a mutant it passes on the RTL and on
+both of grade 10's netlists from all four starts. So the grade's top runs
+``core_reset +seed=2`` (4c3a921); the bench itself is unchanged, and the
+release's levels keep seed 1.
+
+``make handoff-1100`` in grade 10's clone wrote and read back the grade's
+views of both levels in 5.5 min, exit 0.
