@@ -127,11 +127,11 @@ at the top's registers, which the port budgets also count from:
      - 416.0 ps
      - 310.7 ps
      - 251.0 ps
-     - grade 8
+     - grade 8; SS again in grade 11
 
-The grade's tile and top signed off at 717b207 (grade tile 2 and grade 8,
-``runs/grade-signoff.rst``), but not yet at one commit with the release, and
-its views have not yet been written and read back. ``make handoff-1100`` will write them as the
+The grade's tile and top are signed off at 4c3a921 (grade tile 5 and grade
+11, ``runs/grade-signoff.rst``), at one commit with release 1.0 and revision
+1.1. ``make handoff-1100`` writes and reads back its views as the
 release's, into ``build/handoff/omu_tile_1100`` and
 ``build/handoff/omu_1100``, under the module names ``omu_tile`` and ``omu``:
 GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF
@@ -141,7 +141,7 @@ window at 1.1 GHz the top draws 98.5 mW, with every tile at 8.64 mW, and its
 static IR drop is 1.82% on VSS and 1.01% on VDD against the 2.2% that the
 grade allots to the top; the tile alone drops 0.106% on that window against
 its 0.2%. At the virus power of 1.1 GHz the top draws 64.3 mW with its eight tiles,
-and grade 8's sign-off run drops 0.78% on VDD and 1.30% (9.12 mV) on VSS.
+and grade 11's sign-off run drops 0.78% on VDD and 1.30% (9.12 mV) on VSS.
 
 Views
 -----

@@ -428,3 +428,25 @@ blocks break, and area the placed cell area with the utilisation.
      - 0
      - 4,635 um2; 7,618 um2
      - ``grade-signoff.rst``
+   * - tile 10, top 10, ECO 4
+     - ``omu_tile``, ``omu``, revision 1.1
+     - clean ``make signoff-release`` at 4c3a921: all three SIGNOFF PASS,
+       every figure as in ``signoff.csv``, every own check passes
+     - +64.4, +42.7, +36.3
+     - 0
+     - +9.5, +7.0, +6.0 (FF)
+     - not recorded
+     - 0
+     - as tile 8, top 8 and ECO 3 (``signoff.csv``)
+     - ``grade-signoff.rst``
+   * - grade tile 5, grade 11
+     - ``omu_tile_1100``, ``omu_1100``
+     - clean ``make signoff-1100`` at 4c3a921: both SIGNOFF PASS, every own
+       check passes; mutant 104 caught
+     - +50.9, +4.5
+     - 0
+     - +8.8 (FF)
+     - not recorded
+     - 0
+     - 4,635 um2; 7,618 um2
+     - ``grade-signoff.rst``

@@ -1,13 +1,12 @@
 Clean runs of both grades
 =========================
 
-``make signoff`` now runs two targets, ``make signoff-release`` and ``make
-signoff-1100``, and each was started in a clean clone of its own, side by
-side, with ``SIGNOFF_FLAGS=--record``. The grade's target signed off both
-levels at 717b207 (grade tile 2 and grade 8), and again ran at ad703da
-(grade tile 3 and grade 9, below); the release's target has not yet run to
-its end at either commit, so the five levels are not yet signed off at one
-commit.
+``make signoff`` runs two targets, ``make signoff-release`` and ``make
+signoff-1100``, each of which can start from a clean clone. At 4c3a921 both
+ran from clean clones of their own with ``SIGNOFF_FLAGS=--record`` and
+signed off all five levels (the last section). The sections before it
+record the earlier runs at 717b207, ad703da and 519df25, each of which left
+something open.
 
 The grade: clone at 61b3d43, then 717b207
 -----------------------------------------
@@ -163,20 +162,7 @@ the 10 ns APB clock, and the core reset no longer leaves an old last beat in
 flight to tile 1. The bench is
 locked for the grade, so no test was added; the survivor stays listed as a
 weakness of the bench at 909 ps. The probe of tile 1 alone at 0.909 ns was
-not run.
-
-What is left
-------------
-
-* Grade 9 to run to its end, with its own checks, and ``make
-  handoff-1100`` for the grade's views.
-* ``make signoff-release`` from a clean clone of the same commit, alone on
-  the machine.
-* Mutant 104: a ``core_reset`` variant that leaves a last beat in flight at
-  909 ps, once the bench may change.
-* One clean ``make signoff`` at one commit for all five levels, or its two
-  targets each from a clean clone of that commit, without the two running
-  side by side on one machine of 47 GB.
+not run then; grade 10 below ran it.
 
 Grade 9 ended: ``SIGNOFF PASS omu_1100: 29 passed; not applicable: lock,
 antenna, rebuilt, faults, record``, and ``make signoff-1100`` exited 2,
@@ -243,3 +229,63 @@ release's levels keep seed 1.
 
 ``make handoff-1100`` in grade 10's clone wrote and read back the grade's
 views of both levels in 5.5 min, exit 0.
+
+All five levels: clones at 4c3a921
+----------------------------------
+
+4c3a921 holds both fixes above. ``make signoff-release
+SIGNOFF_FLAGS=--record`` ran in a fresh clone of it with an empty build
+folder from 19:22 to 21:37 UTC (135 min), exit 0. ``make signoff-1100
+SIGNOFF_FLAGS=--record`` ran in a second fresh clone from 20:24 to 22:05 UTC
+(101 min), exit 0. The grade's target started once the release's top had
+signed off, so that the two overlapped only in the release's revision 1.1
+run and own checks; the machine's memory in use peaked at 41.4 GB of 47 GB.
+
+The release and revision 1.1:
+
+* Tile run 10: ``SIGNOFF PASS omu_tile: 26 passed``; setup +64.4 ps, hold
+  +9.5 ps, 4.73 mW, IR 0.081%.
+* Top run 10: ``SIGNOFF PASS omu: 28 passed``; setup +42.7 ps, hold
+  +7.0 ps, 62.20 mW, IR 1.26%, mutants 96.7% with survivors 0 and 100.
+* ECO run 4: ``SIGNOFF PASS omu-eco1: 29 passed``; setup +36.3 ps, hold
+  +6.0 ps, 61.71 mW, IR 1.24%, survivors 0 and 100.
+* The record left ``runs/signoff.csv`` unchanged for all three, so every
+  recorded figure matches. The tile's routed DEF is the same file (one
+  SHA-256) in this clone and in both grade clones, at 519df25 and at
+  4c3a921, and so is the release top's floorplan.
+* Own checks, all passing: 4 and 38 chains shift (the top's with the fixed
+  script); flat timing func SS +40.1 / +18.5 ps and FF +242.9 / +8.7 ps for
+  the release, +34.3 / +17.6 and +243.1 / +6.0 ps for revision 1.1; clock
+  taps 2.5, 3.2 and 3.6 ps apart; SLVT 0.7%, 10.5% and 10.6%; floorplan and
+  four-state reset.
+* The views of the tile, the release's top and revision 1.1's top were
+  written and read back (``make build/handoff/omu_tile/SHA256SUMS
+  build/handoff/omu/SHA256SUMS handoff-eco1`` in the same clone, 9 min, exit
+  0, every read-back with 0 failed).
+
+The grade:
+
+* Grade tile 5: ``SIGNOFF PASS omu_tile_1100: 26 passed; not applicable:
+  lock, frozen, macros, antenna, rebuilt, levels, faults, record``; setup
+  +50.9 ps at SS, hold +8.8 ps at FF, 4.91 mW at 1.1 GHz, IR 0.097%
+  (0.68 mV) against 0.2%. Hot spot: 8.64 mW, IR 0.106%.
+* Grade 11: ``SIGNOFF PASS omu_1100: 29 passed; not applicable: lock,
+  antenna, rebuilt, faults, record``; setup +4.5 ps at SS, hold +8.8 ps at
+  FF, 64.31 mW, IR 1.30% (9.12 mV) against 2.2%, mean clock insertion 416.0
+  ps at SS, frozen 4 of 4 (release 1.0's ports, pins, pin order and
+  outline), lines 98.6%, branches 97.5%, mutants 96.7% and 95% with
+  survivors 0 and 100 only: ``core_reset`` with seed 2 caught mutant 104.
+  Hot spot: 98.53 mW, IR 1.82% (12.75 mV).
+* The record wrote the top's 27 figures into ``runs/signoff.csv`` (the
+  ``omu_1100`` rows), the same values as grade 10's record.
+* Own checks, all passing: the tile's 4 chains and the top's 38 shift
+  (``38 passed, 0 failed``); flat timing func SS setup +0.1 ps, hold
+  +20.5 ps, FF setup +188.9 ps, hold +5.0 ps, shift SS +236.0 ps and FF
+  +531.7 ps; clock taps 2.6, 2.1 and 3.1 ps apart at SS, TT and FF; tile
+  clock pins 2.5 ps apart at SS; SLVT 0.9% and 12.9%; floorplan; four-state
+  reset.
+* ``make handoff-1100`` in the same clone wrote and read back the grade's
+  views of both levels (4.9 min, exit 0, every read-back with 0 failed).
+
+``signoff/pending`` is empty. Lock is not applicable in a clone, which has
+no locked copy beside it.

@@ -53,6 +53,33 @@ omu-eco1,setup_slack_ns,0.03625
 omu-eco1,synth_cells,32805
 omu-eco1,timed_endpoints,41552
 omu-eco1,wire_length_um,1.07533e+06
+omu_1100,bench_cycles,2003
+omu_1100,bench_fill_bus_busy_pct,97
+omu_1100,bench_fill_bus_busy_pct_hotspot_east,97.5
+omu_1100,bench_fill_bus_busy_pct_hotspot_west,97.2
+omu_1100,bench_hits_per_cycle,8
+omu_1100,bench_hits_per_cycle_hotspot_east,5.067
+omu_1100,bench_hits_per_cycle_hotspot_west,5.285
+omu_1100,bench_hits_per_cycle_random,1.464
+omu_1100,bench_hotspot_east_end_ns,1356.4
+omu_1100,bench_hotspot_east_start_ns,992.4
+omu_1100,bench_hotspot_west_end_ns,701.2
+omu_1100,bench_hotspot_west_start_ns,337.2
+omu_1100,bench_workload_end_ns,1320
+omu_1100,bench_workload_start_ns,410
+omu_1100,cell_area_um2,7618.39
+omu_1100,core_area_um2,133638
+omu_1100,die_area_um2,137626
+omu_1100,excepted_endpoints,956
+omu_1100,exceptions,21
+omu_1100,hold_slack_ns,0.008843
+omu_1100,max_delays_ns,0.909
+omu_1100,period_ns,0.909
+omu_1100,power_mw,64.3085
+omu_1100,setup_slack_ns,0.004493
+omu_1100,synth_cells,32572
+omu_1100,timed_endpoints,41552
+omu_1100,wire_length_um,1.09815e+06
 omu_tile,bench_cycles,1893
 omu_tile,bench_fill_bus_busy_pct,97
 omu_tile,bench_fill_bus_busy_pct_hotspot_east,97.2
