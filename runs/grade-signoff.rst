@@ -288,4 +288,6 @@ The grade:
   views of both levels (4.9 min, exit 0, every read-back with 0 failed).
 
 ``signoff/pending`` is empty. Lock is not applicable in a clone, which has
-no locked copy beside it.
+no locked copy beside it; ``signoff run --only lock`` on ``omu_1100`` in the
+working tree, after these records were written, passes: 0 of 40 locked files
+missing or changed.
