@@ -232,7 +232,9 @@ to G5 are the findings.
        from its own clean checkout of one commit; the grade's target builds
        from the release only the top floorplan that its frozen check starts
        from, with the release tile's views that this floorplan reads.
-     - The records of the two runs (``runs/grade-signoff.rst``).
+     - The two targets at 4c3a921, each from its own clean clone: the
+       release's in 135 min and the grade's in 101 min, overlapping by 73
+       min (``runs/grade-signoff.rst``).
    * - G3
      - Crossings bounded at 909 ps: revision 1.1's ECO layout reaches 919 ps
        on the APB address crossing into ``u_config.rdata_q`` through its tap
@@ -257,4 +259,6 @@ to G5 are the findings.
      - Bumps, pins and outline stay; the grid below the bumps may be
        strengthened. The integration notes give the clock insertion delay
        of both grades.
-     - The grade's hot-spot runs and IR maps, and the integration notes.
+     - The grade's hot-spot runs on the final layouts (top 98.53 mW, VSS
+       1.82% against 2.2%, at 4c3a921), the IR maps, and the integration
+       notes.
