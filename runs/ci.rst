@@ -63,3 +63,10 @@ only in ``make signoff``, since a third mutant run would take CI past 20
 minutes. From a clean clone at bbc6fc0 with an empty ``HOME``, at low
 priority beside a sign-off run of revision 1.1, CI passed in 673 s, with
 ``function-eco1`` ending at 579 s.
+
+All five levels at 8bdfb84
+--------------------------
+
+From a clean clone of 8bdfb84 (records on top of 4c3a921, at which all five
+levels signed off) with an empty ``HOME``, alone on the machine, ``.ci/run`` ended
+with ``CI PASS`` in 620 s.
