@@ -79,7 +79,8 @@ valid is high and ready is low, and valid does not depend on ready.
    * - ``fill_rsp_ready``
      - out
      - 1
-     - high except while the core is in reset
+     - low from the cycle after ``rst_n`` falls until ``hit_ready`` rises,
+       high otherwise
    * - ``fill_rsp_last``
      - in
      - 1
@@ -119,7 +120,7 @@ valid is high and ready is low, and valid does not depend on ready.
    * - ``pclk``
      - in
      - 1
-     - APB4 clock, 100 MHz
+     - APB4 clock, up to 100 MHz, and it may stop between accesses
    * - ``presetn``
      - in
      - 1
@@ -395,10 +396,13 @@ from the opacity state of the micro-triangle hit.
 
 When a ray's total reaches ``THRESHOLD`` or more, it ends with outcome 2. When
 an opaque state and the threshold end a ray together, the outcome is 1. With
-``THRESHOLD`` at 0 every ray ends at its first decided hit, with outcome 1
-if that hit is opaque and 2 otherwise, and a ray with no hit ends at its end
-marker with outcome 2. The format is a property of the hit,
+``THRESHOLD`` at 0 every ray ends at its first decided hit, which leaves no
+call, with outcome 1 if that hit is opaque and 2 otherwise, and a ray with no
+hit ends at its end marker with outcome 2. The format is a property of the hit,
 so one block may be read as 2-state by one hit and as 4-state by another.
+
+Each hit is decided against ``THRESHOLD`` as it stands then, and a write ends
+no open ray by itself.
 
 Hits of a ray that has ended are dropped. If any shader call has left for a ray
 that ends, one cancel record follows it on the same call lane.
@@ -411,10 +415,11 @@ generation, once the slot's result has been accepted at ``res_*``.
 
 What verification can check for each ray, whatever the timing:
 
-* ``outcome`` is 0 exactly when no hit of the ray read an opaque state and the
-  saturating sum of the attenuations of its translucent hits is below
-  ``THRESHOLD``. It is then the only value of ``attenuation`` allowed, and a call
-  left for every unknown hit, with no cancel record.
+* For a ray during which ``THRESHOLD`` did not change, ``outcome`` is 0
+  exactly when no hit of the ray read an opaque state and the saturating sum
+  of the attenuations of its translucent hits is below ``THRESHOLD``. It is
+  then the only value of ``attenuation`` allowed, and a call left for every
+  unknown hit, with no cancel record.
 * When the ray ended, which of 1 and 2 is given, the attenuation reported, and
   which of its unknown hits left as calls depend on the order in which the tile
   decided its hits, which is free. Every call left belongs to an unknown hit of
@@ -460,9 +465,11 @@ filled in its tile waits while the tile reserves a free buffer slot for it and
 sends one fill request. The request's tag names the tile and the buffer slot.
 Other hits to that block wait for the same fill. A buffer slot is free when no
 hit in flight needs it and it is not being filled, and the least recently used
-free slot is taken. While no slot is free, new misses wait, and after one has
-waited 64 cycles the tile takes no new records until a slot drains. One fill
-request at a time leaves, in round-robin order between the tiles.
+free slot is taken. After a core reset, slot 0 counts as least recently used
+and slot 2 as most recently used. While no slot is free, new misses wait, and
+after one has waited 64 cycles the tile takes no new records until a slot
+drains. One fill request at a time leaves, in round-robin order between the
+tiles.
 
 The L1 answers each request with exactly two beats with the request's tag, the
 first holding bits 255:0 of the block and the second, with ``fill_rsp_last``
@@ -492,7 +499,7 @@ Records with errors
      - dropped, ``STALE_COUNT`` + 1
    * - a hit or a second end marker after the ray's end marker
      - dropped, ``STALE_COUNT`` + 1
-   * - a hit of a ray that has ended but not committed
+   * - a hit of a ray that has ended but not committed, before its end marker
      - dropped, not counted
 
 The error checks come first: a record dropped as an error neither opens a
@@ -501,7 +508,7 @@ ray nor touches its slot, and is not counted as stale.
 A record whose generation differs from that of a committed slot opens a new
 ray. After a core reset every slot is free, and the first record for it opens a
 ray with the record's generation. An end marker that opens a ray commits it at
-once with outcome 0.
+once with outcome 0, or 2 while ``THRESHOLD`` is 0.
 
 Cases that meet on one resource
 -------------------------------
@@ -575,22 +582,26 @@ with ``apb_pslverr`` high and no effect; a read of it returns 0.
      - ``STATUS``
      - RO
      - 0x0
-     - bit 0 ``BUSY``: a record, ray, fill or output is still in the unit
+     - bit 0 ``BUSY``: a record, ray, fill, fill return beat (stray ones too)
+       or output is still in the unit
    * - 0x020
      - ``ERROR_COUNT``
      - RW
      - 0x0
-     - bits 15:0, saturating; any write clears it
+     - bits 15:0, saturating; any write clears it, whatever its data and
+       ``apb_pstrb``
    * - 0x024
      - ``STALE_COUNT``
      - RW
      - 0x0
-     - bits 15:0, saturating; any write clears it
+     - bits 15:0, saturating; any write clears it, whatever its data and
+       ``apb_pstrb``
    * - 0x028
      - ``STRAY_COUNT``
      - RW
      - 0x0
-     - bits 15:0, saturating; any write clears it
+     - bits 15:0, saturating; any write clears it, whatever its data and
+       ``apb_pstrb``
    * - 0x02C
      - ``RESULT_COUNT``
      - RW
@@ -605,8 +616,8 @@ with ``apb_pslverr`` high and no effect; a read of it returns 0.
      - ``CALL_COUNT``
      - RW
      - 0x0
-     - shader calls accepted at ``call_*``, wrapping; any write clears it
-       (revision 1.1)
+     - calls and cancel records accepted at ``call_*``, wrapping; any write
+       clears it (revision 1.1)
 
 Bits not listed read 0 and ignore writes. A write to ``BASE_LO`` or ``BASE_HI``
 while ``STATUS.BUSY`` is 1 completes with ``apb_pslverr`` and changes nothing.
@@ -666,9 +677,9 @@ Core reset (``rst_n``)
 * Every register returns to its reset value, the settings included.
 * The L1 shares the core reset, so its outstanding fills are cancelled. A beat
   that arrives after the reset for a request made before it is stray.
-* ``hit_ready`` rises a fixed number of cycles after ``rst_n`` rises, on every
-  port in the same cycle, and a record accepted in that first cycle is handled
-  normally.
+* ``hit_ready`` rises at the seventh rising edge of ``clk`` after ``rst_n``
+  rises, on every port at once, and a record accepted at the next edge is
+  handled normally.
 * While the core is in reset, as seen through the APB domain's two-stage
   synchroniser (so for up to three ``pclk`` cycles after the reset ends), an
   APB access completes at once with ``apb_pslverr``, and a read returns 0. An
@@ -679,8 +690,9 @@ Core reset (``rst_n``)
 APB reset (``presetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* The APB slave returns to idle, and the settings, counters and traffic in the
-  ``clk`` domain are not touched.
+* The APB slave returns to idle at the first rising edge of ``pclk`` after
+  ``presetn`` falls, and the settings, counters and traffic in the ``clk``
+  domain are not touched.
 * A write in progress when ``presetn`` falls either takes effect in full or not
   at all; which one is free.
 * An access started in the first cycle after ``presetn`` rises is handled

@@ -210,16 +210,22 @@ every flip-flop has a synchronous reset or none, because no ASAP7 scan flop has
 an asynchronous one, and every clock gate's enable includes its domain's reset
 so that gated flops are reset too. The ``clk`` reset is retimed by a balanced
 register tree, so every tile and port slice leaves reset on the same cycle and
-``hit_ready`` rises seven cycles after ``rst_n``.
+``hit_ready`` rises at the seventh rising edge of ``clk`` after ``rst_n``
+rises.
 
 Throughput
 ----------
 
 A tile accepts two records a cycle, so eight hits a cycle are sustained
 whenever no tile is offered more than two in a cycle. The bench's workload run
-measures it, and also serves as the power virus: every hit translucent, one new
-block per tile every 16 cycles so that fill returns run back to back, all other
-hits on buffered blocks, and the threshold above every ray's total.
+measures it, and also serves as the power virus. Every hit is translucent and
+the threshold lies above every ray's total. The unit takes a new block every
+33/16 cycles, by the tiles in turn, so each tile misses once in 16.5 cycles and
+the fill return bus carries a beat in 97% of cycles. The L1 model answers in one
+cycle. A tile's hits stay on its previous block until 12 cycles after the first
+hit on its newest block and then move to the newest, so at most two of the
+tile's three buffered blocks are in use and the next miss finds a free slot.
+All other hits are on buffered blocks.
 
 Floorplan
 ---------
