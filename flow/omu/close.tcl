@@ -20,6 +20,7 @@ restore_port_buffers close
 # from those wires do not open them. Here the router first lists what is left;
 # then, up to three times, the wires of every net that the list names are
 # removed and the router runs again, which lets those nets take other tracks.
+set block [ord::get_db_block]
 set report $build/close_drc.rpt
 file delete $report
 detailed_route -check_only -output_drc $report
