@@ -491,7 +491,8 @@ Resets
      - asynchronous, with ``hit_ready``, ``fill_rsp_ready`` and every valid
        output low from the next cycle
      - through ``u_reset_tree.u_sync`` and a balanced register tree, with
-       ``hit_ready`` high seven cycles after ``rst_n`` rises
+       ``hit_ready`` rising at the seventh rising edge of ``clk`` after
+       ``rst_n`` rises
    * - ``presetn``
      - ``pclk``
      - asynchronous, with the APB slave back to idle and the settings and

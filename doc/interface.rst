@@ -475,8 +475,7 @@ The L1 answers each request with exactly two beats with the request's tag, the
 first holding bits 255:0 of the block and the second, with ``fill_rsp_last``
 high, bits 511:256. Beats of different requests may arrive in any order and
 interleave, and the first beat of one request always precedes its second.
-``fill_rsp_ready`` is high except while the core is in reset, so a beat is
-never refused.
+Outside a core reset ``fill_rsp_ready`` is high, so a beat is never refused.
 
 A beat whose tag names a buffer slot that is not being filled, or that repeats
 a beat of its block, is dropped and counted in ``STRAY_COUNT``.
@@ -534,7 +533,9 @@ Cases that meet on one resource
    * - several hits missing on one block in one tile
      - one fill request; all wait for it
    * - results of different rays
-     - order free, either lane
+     - order free, either lane. Once a ray has its end marker and no hit or
+       call outstanding, at most 31 results of other rays of its tile leave
+       before its own (revision 1.1).
    * - calls of one ray
      - in decision order on lane ``slot[0]``, cancel record last
    * - a call and the result of its ray
@@ -673,7 +674,9 @@ Core reset (``rst_n``)
 * From the cycle after ``rst_n`` falls, ``hit_ready`` and ``fill_rsp_ready`` are
   low and ``res_valid``, ``call_valid`` and ``fill_req_valid`` are low.
   Records accepted before the reset took effect are discarded, and no result,
-  call or fill request is given for them.
+  call or fill request is given for them. A pulse of any length acts as a
+  long one, even one that spans a single edge of ``clk`` or none (revision
+  1.1).
 * Every register returns to its reset value, the settings included.
 * The L1 shares the core reset, so its outstanding fills are cancelled. A beat
   that arrives after the reset for a request made before it is stray.
