@@ -98,11 +98,15 @@ from = ["u_config.rdata_q", "u_config.error_q"]
 reason = "answer, held stable while the acknowledge is high and taken only after the acknowledge's synchroniser"
 
 # POWER
-# The workload run is the power virus. Each bump is a 20 um pad on the 50 um
-# grid, VDD and VSS alternating, fed at its own net's M9 straps under the pad;
-# the points come from the floorplan's bump placement.
+# The power virus is counted over its full-rate window, which the bench prints
+# as workload_start_ns and workload_end_ns, without the reset, warm-up and
+# drain around it. Each bump is a 20 um pad on the 50 um grid, VDD and VSS
+# alternating, fed at its own net's M9 straps under the pad; the points come
+# from the floorplan's bump placement.
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 sources.VDD = [
     ["M9", 19.660, 17.745], ["M9", 29.660, 17.745], ["M9", 19.660, 117.745], ["M9", 29.660, 117.745],
     ["M9", 69.660, 67.745], ["M9", 79.660, 67.745], ["M9", 69.660, 167.745], ["M9", 79.660, 167.745],

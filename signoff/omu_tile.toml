@@ -112,6 +112,8 @@ reason = "the tile field of each record, used only by the crossbar"
 
 # POWER
 # The tile is tested where it stands, so its power is that of u_tile0 in the
-# top's workload run, the power virus.
+# top's workload run, the power virus, over its full-rate window.
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
