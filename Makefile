@@ -194,8 +194,8 @@ signoff:
 	@mkdir -p build/signoff
 	-$(MAKE) -j 2 build/signoff/version.txt $(ICG_MODEL) $(TOP_BUILD)/floorplan.def $(GRADE_TILE_VIEWS) \
 	    $(GRADE_TILE_BUILD)/omu_tile.gds; echo $$? > build/signoff.shared
-	-nice -n 5 $(MAKE) signoff-release > build/signoff-release.log 2>&1; echo $$? > build/signoff.release & \
-	$(MAKE) signoff-1100 > build/signoff-1100.log 2>&1; echo $$? > build/signoff.1100; wait
+	-{ nice -n 5 $(MAKE) signoff-release > build/signoff-release.log 2>&1; echo $$? > build/signoff.release; } & \
+	{ $(MAKE) signoff-1100 > build/signoff-1100.log 2>&1; echo $$? > build/signoff.1100; }; wait
 	tail -n 12 build/signoff-release.log build/signoff-1100.log
 	! cat build/signoff.shared build/signoff.release build/signoff.1100 | grep -qv '^0$$'
 
