@@ -17,15 +17,14 @@ ECO_CHECK_TARGETS := check-flat-timing-eco1 check-clock-tree-eco1 bench-4state-e
 .PHONY: eco1-checks $(ECO_CHECK_TARGETS) ir-maps-eco1 handoff-eco1
 
 # SIGN-OFF RUN
-# The run reads the grade's tile run, and starts after the grade's top run,
-# the first to be needed.
+# The run reads the grade's tile run, and goes beside the grade's top run.
 SIGNOFF_ECO_INPUTS := $(GRADE_SIGNOFF_COMMON) signoff/$(ECO_LEVEL).toml signoff/omu.common.toml signoff/omu.limits.toml \
     designs/$(ECO_LEVEL).json $(wildcard constraints/omu.*.sdc) $(GRADE_TOP_BUILD)/synth/synth.v $(GRADE_TOP_LAYOUT) \
     $(GRADE_TOP_BUILD)/omu.gds $(GRADE_TILE_BUILD)/omu_tile.gds $(GRADE_TILE_VIEWS) $(TOP_BUILD)/floorplan.def \
     build/signoff/$(GRADE_TILE).status
 $(eval $(call content_stamp,build/signoff/$(ECO_LEVEL).sha256,$(SIGNOFF_ECO_INPUTS)))
 
-build/signoff/$(ECO_LEVEL).status: build/signoff/$(ECO_LEVEL).sha256 $(GRADE_TOP_BUILD)/views/omu.lef | build/signoff/$(GRADE_TOP).status
+build/signoff/$(ECO_LEVEL).status: build/signoff/$(ECO_LEVEL).sha256 $(GRADE_TOP_BUILD)/views/omu.lef
 	$(TOP_SLOT) signoff run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) signoff/$(ECO_LEVEL).toml > build/signoff_$(ECO_LEVEL).log 2>&1; echo $$? > $@
 	tail -n 3 build/signoff_$(ECO_LEVEL).log
 

@@ -80,7 +80,7 @@ $(GRADE_TOP_BUILD)/views/omu.lef: $(GRADE_TOP_BUILD)/final.def flow/omu/views.tc
 # As the release's: the tile's run goes beside the top's layout, the top's
 # run follows it, the hot-spot runs go beside them, and the own checks come
 # after, three at a time. Revision 1.1's run at 1.0 GHz on the same layout
-# (eco1.mk) follows the top's, and its checks go beside the grade's. The release's top floorplan is
+# (eco1.mk) goes beside the top's, and its checks beside the grade's. The release's top floorplan is
 # built for the top's frozen check, and with it the release's tile views,
 # which that floorplan reads.
 .PHONY: signoff-1100 signoff-runs-1100
