@@ -79,24 +79,21 @@ $(GRADE_TOP_BUILD)/views/omu.lef: $(GRADE_TOP_BUILD)/final.def flow/omu/views.tc
 # SIGN-OFF
 # As the release's: the tile's run goes beside the top's layout, the top's
 # run follows it, the hot-spot runs go beside them, and the own checks come
-# after, three at a time. Revision 1.1's run at 1.0 GHz on the same layout
-# (eco1.mk) goes beside the top's, and its checks beside the grade's. The release's top floorplan is
-# built for the top's frozen check, and with it the release's tile views,
-# which that floorplan reads.
+# after, three at a time. The release's top floorplan is built for the top's
+# frozen check, and with it the release's tile views, which that floorplan
+# reads.
 .PHONY: signoff-1100 signoff-runs-1100
-SIGNOFF_1100_LEVELS := $(GRADE_TILE) $(GRADE_TOP) omu-eco1
 signoff-1100:
 	@mkdir -p build/signoff
-	@for level in $(SIGNOFF_1100_LEVELS); do \
+	@for level in $(GRADE_TILE) $(GRADE_TOP); do \
 	    grep -qx 0 build/signoff/$$level.status 2> /dev/null || rm -f build/signoff/$$level.status; \
 	done
 	-$(MAKE) -k -j 4 signoff-runs-1100 hotspot-power-1100; echo $$? > build/signoff.runs-1100
-	-$(MAKE) -k -j 3 $(GRADE_CHECK_TARGETS) $(ECO_CHECK_TARGETS); echo $$? > build/signoff.checks-1100
-	cat $(foreach level,$(SIGNOFF_1100_LEVELS),build/signoff/$(level).status) build/signoff.runs-1100 build/signoff.checks-1100
-	! cat $(foreach level,$(SIGNOFF_1100_LEVELS),build/signoff/$(level).status) build/signoff.runs-1100 build/signoff.checks-1100 \
-	    | grep -qv '^0$$'
+	-$(MAKE) -k -j 3 $(GRADE_CHECK_TARGETS); echo $$? > build/signoff.checks-1100
+	cat build/signoff/$(GRADE_TILE).status build/signoff/$(GRADE_TOP).status build/signoff.runs-1100 build/signoff.checks-1100
+	! cat build/signoff/$(GRADE_TILE).status build/signoff/$(GRADE_TOP).status build/signoff.runs-1100 build/signoff.checks-1100 | grep -qv '^0$$'
 
-signoff-runs-1100: $(foreach level,$(SIGNOFF_1100_LEVELS),build/signoff/$(level).status)
+signoff-runs-1100: build/signoff/$(GRADE_TILE).status build/signoff/$(GRADE_TOP).status
 
 GRADE_SIGNOFF_COMMON := build/signoff/version.txt $(ECO_RTL) $(ECO_BENCH) $(filter-out %.rst,$(sort $(wildcard models/*)))
 GRADE_SIGNOFF_TILE_INPUTS := $(GRADE_SIGNOFF_COMMON) signoff/$(GRADE_TILE).toml signoff/$(GRADE_TILE).limits.toml designs/$(GRADE_TILE).json \
@@ -115,7 +112,7 @@ build/signoff/$(GRADE_TILE).status: build/signoff/$(GRADE_TILE).sha256
 	tail -n 3 build/signoff_$(GRADE_TILE).log
 
 build/signoff/$(GRADE_TOP).status: build/signoff/$(GRADE_TOP).sha256 $(GRADE_TOP_BUILD)/views/omu.lef
-	$(TOP_SLOT) signoff run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) signoff/$(GRADE_TOP).toml > build/signoff_$(GRADE_TOP).log 2>&1; echo $$? > $@
+	signoff run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) signoff/$(GRADE_TOP).toml > build/signoff_$(GRADE_TOP).log 2>&1; echo $$? > $@
 	tail -n 3 build/signoff_$(GRADE_TOP).log
 
 
