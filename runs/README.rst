@@ -450,3 +450,37 @@ blocks break, and area the placed cell area with the utilisation.
      - 0
      - 4,635 um2; 7,618 um2
      - ``grade-signoff.rst``
+   * - grade 12
+     - ``omu_1100`` with the first follower rule, working build
+     - route, stopped after the tree
+     - -96.6 after the tree (flow's estimate)
+     - -596.5
+     - +10.0 (flow's estimate)
+     - not recorded
+     - stopped
+     - not recorded
+     - ``repairs.rst``
+   * - grade 13
+     - ``omu_1100`` with the repairs, working build
+     - detailed route, stopped at its 22nd iteration with about 200
+       violations in the north band's centre
+     - +0.7 after the tree; -12.0 at global route (flow's estimate)
+     - not recorded
+     - not recorded
+     - 977 after hold repair
+     - stopped
+     - 4,779 hold buffers
+     - ``repairs.rst``
+   * - tile 11, top 11, grade tile 6, grade 14
+     - ``omu_tile``, ``omu``, ``omu_tile_1100``, ``omu_1100``
+     - clean ``make signoff --record`` at ceab911: tile 11 and top 11 as
+       in ``signoff.csv``; grade tile 6's bench and coverage checks stopped
+       at their 60-minute limit while compiling; grade 14 ended its closing
+       route with 42 violations and was stopped before its sign-off
+     - +64.4, +42.7; grade 14 +5.9 after the close (flow's estimate)
+     - 0
+     - +9.5, +7.0 (FF); grade 14 +10.1 (flow's estimate)
+     - 977 after hold repair (grade 14)
+     - 0, 0; 42 after grade 14's close
+     - as tile 8 and top 8; grade 14 with 4,779 hold buffers
+     - ``repairs.rst``

@@ -21,7 +21,7 @@ omu,exceptions,21
 omu,hold_slack_ns,0.007016
 omu,max_delays_ns,1
 omu,period_ns,1
-omu,power_mw,62.1962
+omu,power_mw,84.533
 omu,setup_slack_ns,0.042707
 omu,synth_cells,32727
 omu,timed_endpoints,41416
@@ -101,7 +101,7 @@ omu_tile,excepted_endpoints,0
 omu_tile,exceptions,4
 omu_tile,hold_slack_ns,0.00952
 omu_tile,period_ns,1
-omu_tile,power_mw,4.73472
+omu_tile,power_mw,6.4377
 omu_tile,setup_slack_ns,0.06438
 omu_tile,synth_cells,21418
 omu_tile,timed_endpoints,26140

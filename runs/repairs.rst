@@ -1,0 +1,186 @@
+Repairs of revision 1.1
+=======================
+
+Three faults of the function, one of the flow and one of the sign-off
+configuration were worked on together. The close stage and the power window
+are mended in the build, and release 1.0 is signed off again with the new
+window (tile run 11, top run 11). The three faults of the function are
+mended in RTL, with a bench run for each, in ``eco/repairs.patch``. Laid out
+as the 1.1 GHz grade, whose layout was to serve revision 1.1 at 1.0 GHz as
+well, the repaired top ended its closing route with violations, so the
+patch was taken out of the build again (b3707c7) and no layout has it.
+
+Faults and mends
+----------------
+
+* **Short core reset.** ``core_running`` was the synchroniser output, which
+  rises two edges after ``rst_n``, while the leaves of the reset tree reset
+  the state four edges after the synchroniser. A pulse of two edges or less
+  let the ports open over state that was not yet reset. Now
+  ``core_running`` is the synchroniser output ANDed with a register that
+  rises once the synchroniser output has been high at four edges in a row,
+  with the leaves (``omu_reset_tree``).
+* **Starved result.** The ray table committed the lowest-numbered ready slot,
+  so a high slot could lose every pick to lower ones. The pick now starts
+  above the slot last committed and wraps, so a ready ray waits for at most
+  31 commits of other slots of its tile (``omu_ray_table``). The other picks
+  among waiting requests were read: the crossbar's rotating priority, the
+  fill arbiter (round robin), the final merge (alternating), the merge
+  stage (its 15-cycle guard), the miss queue (by age) and the slot
+  manager's load pick (an owed slot is loaded within two loads) cannot
+  starve a request.
+* **Odd number of ports.** A record whose age mask named positions of two
+  other ports could not follow in the cycle in which one of them left. A
+  record now follows when exactly one marked position stays after the
+  cycle and it is then a head (``omu_port_slice``). For an arriving record
+  the flag is worked out for each of the eight tiles from the broadcast and
+  chosen by the record's tile at the end.
+* **Close stage.** The rip-up loop read ``$block``, which only
+  ``restore_port_buffers`` set.
+* **Virus power window.** The power and IR runs counted the whole workload
+  run of 1,893 ns, of which the full-rate window is 429.5 to 1,429.5 ns.
+  Every level now names the window (``from_ns``, ``to_ns``).
+
+Runs of the bench
+-----------------
+
+Each new run fails alone on revision 1.1's RTL as it stood, at 1.0 and
+0.909 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - on revision 1.1 before
+     - on the repaired RTL
+   * - ``short_reset``
+     - BENCH FAIL, 31 errors (19, 7 and 19 for the two-edge, one-edge and
+       300 ps pulses alone): ``hit_ready rose at edge 2 after rst_n rose,
+       expected edge 7``; ``ray 4.6 gen 0 (first record after a short
+       reset): expected attenuation 24, seen outcome 0 attenuation 0``
+     - BENCH PASS
+   * - ``starved_result``
+     - BENCH FAIL: ``ray 0.31 still waits for its result 120 cycles after its
+       end marker, while 32 rays of its tile that ended later had theirs
+       (bounds 1000 cycles, 31 rays)``
+     - BENCH PASS
+   * - ``odd_ports``
+     - BENCH FAIL: ``tile 0 from ports 0 1 2: 450 records in 300 cycles
+       (1.500 a cycle, 150 cycles without two), 2.000 needed``; 1.667 and
+       1.750 with five and seven ports
+     - BENCH PASS, 2.000 with three, five and seven ports
+
+The three runs also end ``core_reset``, ``backpressure`` and ``hotspot``, so
+that the sign-off's twelve runs hold them.
+
+Close stage
+-----------
+
+On the release top's ``eco.odb`` of the working build, with a check report
+that names two nets in place of the router's empty one, the stage of
+69496bf's parent stopped with ``can't read "block": no such variable``. With
+the block taken before the loop it printed ``close: call 1, wires of 2 nets
+removed``, routed them again and ended with ``close: no violation left``.
+
+Power on the full-rate window
+-----------------------------
+
+Release 1.0's levels, first signed off again in the working build with the
+window (record check not yet rewritten, so both runs ended with FAIL on
+``record`` alone), then in the clean run below with ``--record``::
+
+    note: activity is counted from 429.5 to 1429.5 ns of the run's 1893.37
+    fail power_mw: 84.533, recorded as 62.196 (within 1.24)
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run
+     - full-rate window
+   * - ``omu_tile``
+     - 4.73 mW, 0.081%
+     - 6.44 mW, 0.082%
+   * - ``omu``
+     - 62.2 mW, 1.26%
+     - 84.53 mW, 1.72% (12.04 mV)
+
+Timing of the follower rule
+---------------------------
+
+The first form of the follower rule counted the marked positions of an
+arriving record's mask, which depends on the record's tile field, so the
+count stood on the paths from the hit inputs. The grade's top, laid out with
+it in the working build (grade 12), read setup -96.6 ps after the clock
+tree, from ``hit_data[92]`` through a chain of full adders to ``follow_q``.
+With the count made for every tile from the broadcast and chosen at the end,
+the same stage read +0.7 ps. Synthesis alone (its own estimate of the layout
+at 909 ps) gave 4.9 ps to spare before the repairs and 0.1 ps after, now on
+``fill_rsp_ready`` through the added AND of the running flag.
+
+The grade's top in the working build
+------------------------------------
+
+With the per-tile follower flag the grade's top (grade 13) read +33.8 ps at
+placement and +0.7 ps after the tree. Repair at global route took setup from
+-112.2 to -12.0 ps (``u_tile7/cfg_threshold[9]`` from ``u_config``) and put
+in 4,779 hold buffers for 339 endpoints, against 2,989 for 195 in release
+1.0's top. The detailed route then hung between 170 and 300 violations for
+twenty iterations, 205 of its 214 in one window of the north band's centre
+(x 375 to 400 um, y above 150 um), nearly all on repair nets. That window is
+where grade run 1 ended with 193 violations before hold repair was allowed
+the kit's hold buffers (``runs/grade-1.rst``). The run was stopped there, as
+the clean run below was already on the same inputs.
+
+Clean run at ceab911
+--------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ceab911 with an
+empty build folder, from 10:14 UTC. Two earlier starts at 30bf31c and
+b4aaf20 were stopped within minutes: at 30bf31c only the release's target
+ran, because the shell put only its status line in the background (fixed in
+b4aaf20); at b4aaf20 the grade's route was killed by hand by mistake.
+
+* Tile run 11: ``SIGNOFF PASS omu_tile: 26 passed``, 6.44 mW, IR 0.082%,
+  setup +64.4 ps, hold +9.5 ps, figures recorded in ``runs/signoff.csv``.
+* Top run 11: ``SIGNOFF PASS omu: 28 passed``, 84.53 mW, IR 1.07% (7.49 mV)
+  on VDD and 1.72% (12.04 mV) on VSS against 2.1%, setup +42.7 ps, hold
+  +7.0 ps, mutants with survivors 0 and 100 as before. The record rewrote
+  only the two power figures in ``runs/signoff.csv``. The IR maps in
+  ``doc/`` are drawn again from both runs. *
+  The grade's top (grade 14) route ended with 101 violations after 23 rounds
+  (``DRT-9910``) and setup -11.1 ps, hold +10.3 ps by the router's estimate.
+  The ECO stage's slew rounds each routed again with 33 to 842 violations
+  left between calls.
+* The ECO stage closed setup to +6.3 ps on the routed wires. The close
+  stage then ran its rip-up loop, the first recorded run to need it,
+  removing the wires of 49, 55 and 57 nets in three calls, and ended with
+  ``close: violations left``: 42 violations, 41 of them in the same
+  window of the north band's centre. The layout goes on to the tap trim and
+  the sign-off runs, whose routing and DRC checks will judge those 42.
+* The grade's tile run (grade tile 6) stopped its bench and coverage checks
+  at their 60-minute limit while compiling the repaired bench. The grade's
+  part of the run was then stopped, and release 1.0's part went on.
+
+What is open
+------------
+
+* The repaired layout routes with violations in the north band's centre,
+  where hold repair now puts 4,779 buffers. The next attempt is to find why
+  339 endpoints need hold repair at the top against 195 in release 1.0's
+  top, and to spread or cut those buffers, judged at global route, before
+  another detailed route. The flow for it is in 30bf31c to ceab911.
+* The repaired bench's main unit grew to 12 MB and compiles for over half an
+  hour on one core. Sign-off's bench and coverage checks of the grade's
+  tile stopped at their 60-minute limit while compiling it beside the rest
+  of the run, and CI's function check of revision 1.1 would take as long.
+  The three new runs should move out of the main unit before the patch
+  returns to the build.
+* The three bench runs passed in the simulator by hand (34 runs at 1.0 and
+  0.909 ns, all passing) and failed alone on revision 1.1's RTL. They have
+  not run in a sign-off bench check, and the mutants and coverage of the
+  repaired RTL were not measured.
+* Revision 1.1's and the grade's levels are not yet signed off with the
+  power window; their record checks of the power figure are in
+  ``signoff/pending``. ``make handoff`` was not run again, so the handed-off
+  virus activity of every level is still the whole-run average.
