@@ -19,6 +19,25 @@ it comes from; those named tile 5 and top 5 were repeated to the last digit
 by runs 6. "Hand-off models" are the Liberty files that ``make handoff``
 writes from the top's final layout.
 
+Known faults
+------------
+
+Every layout handed off, release 1.0's, revision 1.1's and the grade's, has
+these faults. Their repairs are written (``eco/repairs.patch``) but are in no
+layout yet (``runs/repairs.rst``).
+
+* A core reset pulse of two ``clk`` edges or less leaves the unit half
+  reset. ``hit_ready`` rises within three edges on some ports and falls
+  again, records accepted before the seventh edge are lost, and a result
+  presented before the reset can be presented again and withdrawn. A pulse
+  across three rising edges behaved as a long one in a probe on revision
+  1.1's RTL, so the chip should hold ``rst_n`` low for at least three
+  rising edges of ``clk``.
+* A finished ray's result can be overtaken without bound by rays of lower
+  slots of its tile, while the result lanes keep moving.
+* A tile offered records by an odd number of ports takes 1.500 (three
+  ports), 1.667 (five) or 1.750 (seven) a cycle instead of two.
+
 Revision 1.1
 ------------
 
@@ -364,20 +383,20 @@ pitch fixes the top's.
      - ``VDD`` drop
      - ``VSS`` drop
      - limit
-   * - tile 5, virus
-     - 4.73 mW
-     - 0.523 mV (0.075%)
-     - 0.567 mV (0.081%)
+   * - tile run 11, virus, full-rate window
+     - 6.44 mW
+     - 0.538 mV (0.077%)
+     - 0.576 mV (0.082%)
      - 0.3%
    * - tile hot spot, west window
      - 8.15 mW
      - 0.598 mV (0.085%)
      - 0.579 mV (0.083%)
      - 0.3%
-   * - top 5, virus, tiles at their run's power
-     - 62.2 mW
-     - 5.54 mV (0.79%)
-     - 8.81 mV (1.26%)
+   * - top run 11, virus, full-rate window, tiles at their run's power
+     - 84.53 mW
+     - 7.49 mV (1.07%)
+     - 12.0 mV (1.72%)
      - 2.1%
    * - top hot spot, every tile at 8.15 mW, top 5's layout
      - 92.59 mW
@@ -388,18 +407,21 @@ pitch fixes the top's.
 Sign-off holds every bump at the nominal supply as an ideal source. The drop
 in the package and in the chip's own grid up to the bumps is therefore
 outside these figures and must come from the chip's budget. At the virus
-power each rail carries 89 mA (top 5), 3.0 mA a bump on average, and 111 mA
-at 1.25 times that power. In the hot-spot window it carries 132 mA, 4.4 mA a
-bump on average. The block's own drop, top and tile added, is at most 1.34%
-at the virus power and 1.68% at 1.25 times it, so 1.32% (9.2 mV) of the 3%
-is left over at the block; in the hot-spot window it is 1.81% and 2.27% at
-1.25 times, which leaves 0.73% (5.1 mV). The maps are ``doc/omu_VDD.png``,
+power each rail carries 121 mA (top run 11), 4.0 mA a bump on average, and
+151 mA at 1.25 times that power. In the hot-spot window it carries 132 mA,
+4.4 mA a bump on average. The block's own drop, top and tile added, is at
+most 1.80% at the virus power and 2.25% at 1.25 times it, so 0.75% (5.2 mV)
+of the 3% is left over at the block; in the hot-spot window it is 1.81% and
+2.27% at 1.25 times, which leaves 0.73% (5.1 mV). The maps are ``doc/omu_VDD.png``,
 ``doc/omu_VSS.png``,
 ``doc/omu_hotspot_*.png``, ``doc/omu_tile_*.png`` and
 ``doc/omu_tile_hotspot_*.png`` (``make ir-maps``).
 
 The activity files are the ones that sign-off's power analysis sourced, in
 the same Tcl form, behind comment lines with the run, window, power and drop.
+The table gives what ``make handoff`` writes after tile run 11 and top run
+11. The views handed off from the build at 4c3a921 hold the virus activity
+of the whole workload run (0 to 1893.37 ns) instead.
 
 .. list-table::
    :header-rows: 1
@@ -410,20 +432,20 @@ the same Tcl form, behind comment lines with the run, window, power and drop.
      - layout
    * - ``omu.virus.tcl``
      - ``test=workload``
-     - 0 to 1893.37, the whole run
-     - top 5
+     - 429.5 to 1429.5, the full-rate window
+     - top run 11
    * - ``omu.hotspot.tcl``
      - ``test=hotspot``
      - 349.5 to 749.5, west window
-     - top 5
+     - top run 11
    * - ``omu_tile.virus.tcl``
      - ``test=workload``, ``u_tile0``
-     - 0 to 1893.37, the whole run
-     - tile 5
+     - 429.5 to 1429.5, the full-rate window
+     - tile run 11
    * - ``omu_tile.hotspot.tcl``
      - ``test=hotspot``, ``u_tile0``
      - 349.5 to 749.5, west window
-     - tile 5
+     - tile run 11
 
 Clock
 -----
@@ -648,9 +670,6 @@ done on the netlist. The following views are estimates:
   model may be tighter than the layout on those paths.
 * The tile's models come from the router's extraction of the routed tile,
   not from sign-off's, which the top's models use.
-* The virus activity counts the whole workload run, reset and ramp
-  included, not only the bench's full-rate window of 429.5 to 1429.5 ns, so
-  the virus power is an average over the run.
 * The top's hot-spot figures count every tile at the 8.15 mW that one tile
   drew in its window, which overstates the four east tiles.
 

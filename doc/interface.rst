@@ -533,9 +533,7 @@ Cases that meet on one resource
    * - several hits missing on one block in one tile
      - one fill request; all wait for it
    * - results of different rays
-     - order free, either lane. Once a ray has its end marker and no hit or
-       call outstanding, at most 31 results of other rays of its tile leave
-       before its own (revision 1.1).
+     - order free, either lane
    * - calls of one ray
      - in decision order on lane ``slot[0]``, cancel record last
    * - a call and the result of its ray
@@ -674,9 +672,7 @@ Core reset (``rst_n``)
 * From the cycle after ``rst_n`` falls, ``hit_ready`` and ``fill_rsp_ready`` are
   low and ``res_valid``, ``call_valid`` and ``fill_req_valid`` are low.
   Records accepted before the reset took effect are discarded, and no result,
-  call or fill request is given for them. A pulse of any length acts as a
-  long one, even one that spans a single edge of ``clk`` or none (revision
-  1.1).
+  call or fill request is given for them.
 * Every register returns to its reset value, the settings included.
 * The L1 shares the core reset, so its outstanding fills are cancelled. A beat
   that arrives after the reset for a request made before it is stray.
