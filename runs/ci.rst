@@ -70,3 +70,12 @@ All five levels at 8bdfb84
 From a clean clone of 8bdfb84 (records on top of 4c3a921, at which all five
 levels signed off) with an empty ``HOME``, alone on the machine, ``.ci/run`` ended
 with ``CI PASS`` in 620 s.
+
+Repairs out of the build, 2617168
+---------------------------------
+
+From a clean clone of 2617168 with an empty ``HOME``, beside the release's
+own checks and sign-off runs of the clean run at ceab911, ``.ci/run`` ended
+with ``CI PASS`` in 1,342 s, ``function-eco1`` last. At ceab911, with the
+repaired bench in the build, CI's ``function-eco1`` was still compiling the
+bench's main unit after 34 minutes, and that run was stopped.

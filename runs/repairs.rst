@@ -147,7 +147,11 @@ b4aaf20); at b4aaf20 the grade's route was killed by hand by mistake.
   on VDD and 1.72% (12.04 mV) on VSS against 2.1%, setup +42.7 ps, hold
   +7.0 ps, mutants with survivors 0 and 100 as before. The record rewrote
   only the two power figures in ``runs/signoff.csv``. The IR maps in
-  ``doc/`` are drawn again from both runs. *
+  ``doc/`` are drawn again from both runs.
+* The release's hot-spot runs and own checks (scan shift of all 42 chains,
+  clock taps, floorplan, flat timing and clock tree, SLVT share, four-state
+  reset) passed in the same run, and ``make signoff-release`` there ended
+  with exit 0. *
   The grade's top (grade 14) route ended with 101 violations after 23 rounds
   (``DRT-9910``) and setup -11.1 ps, hold +10.3 ps by the router's estimate.
   The ECO stage's slew rounds each routed again with 33 to 842 violations
