@@ -392,15 +392,10 @@
  
    // The scoreboard forgets the unit's state once the reset has taken effect.
    task automatic core_reset_clear();
-@@ -1463,6 +1531,64 @@
-     if (sb.outcome_count[1] + sb.outcome_count[2] != 0)
-       report_error("hotspot: rays ended early");
+@@ -1465,6 +1533,63 @@
      check_counters("hotspot");
-+
-+    // one tile fed by an odd number of ports
-+    test_odd_ports();
-+  endtask
-+
+   endtask
+ 
 +  // ODD PORT SETS
 +  // Three, five or seven ports offer a record for one tile in every cycle, on
 +  // a buffered block. Once the port buffers are full the tile must take two a
@@ -444,30 +439,24 @@
 +    wait_idle(2000, what);
 +  endtask
 +
++  // Each case is run from one call in a loop. Verilator copies a task into
++  // every call site, and a copy for each case made the bench slow to compile.
 +  task automatic test_odd_ports();
-+    odd_port_rate(0, '{0, 1, 2}, 0);
-+    odd_port_rate(5, '{2, 5, 7}, 1);
-+    odd_port_rate(3, '{1, 3, 4, 6, 7}, 0);
-+    odd_port_rate(6, '{0, 2, 3, 5, 6}, 1);
-+    odd_port_rate(2, '{0, 1, 2, 3, 4, 5, 6}, 0);
-+    odd_port_rate(7, '{1, 2, 3, 4, 5, 6, 7}, 1);
++    int tiles[6] = '{0, 5, 3, 6, 2, 7};
++    int port_sets[6][$] = '{'{0, 1, 2}, '{2, 5, 7}, '{1, 3, 4, 6, 7}, '{0, 2, 3, 5, 6}, '{0, 1, 2, 3, 4, 5, 6},
++                            '{1, 2, 3, 4, 5, 6, 7}};
++    int formats[6] = '{0, 1, 0, 1, 0, 1};
++    for (int run = 0; run < 6; run++)
++      odd_port_rate(tiles[run], port_sets[run], formats[run]);
 +    if (sb.outcome_count[1] + sb.outcome_count[2] != 0)
 +      report_error("odd_ports: rays ended early");
 +    check_counters("odd_ports");
-   endtask
- 
-   // RANDOM
-@@ -1514,6 +1640,9 @@
-       for (int lane = 0; lane < 2; lane++)
-         held_call_lane(tile, lane, block_four);
-     check_counters("backpressure, held call lanes");
++  endtask
 +
-+    // a ray behind a stream of results of lower slots
-+    test_starved_result();
-   endtask
- 
-   // Calls of one tile on one call lane while the ports hold that lane. They
-@@ -1537,6 +1666,115 @@
+   // RANDOM
+   task automatic test_random();
+     real rate;
+@@ -1537,6 +1662,118 @@
      wait_idle(2000, what);
    endtask
  
@@ -573,27 +562,20 @@
 +    wait_idle(3000, what);
 +  endtask
 +
++  // cases in a loop, as in test_odd_ports
 +  task automatic test_starved_result();
-+    starved_result(0, 1'b1, 100);
-+    starved_result(5, 1'b1, 100);
-+    starved_result(0, 1'b0, 10);
++    int tiles[3] = '{0, 5, 0};
++    bit others[3] = '{1'b1, 1'b1, 1'b0};
++    int res_percent[3] = '{100, 100, 10};
++    for (int run = 0; run < 3; run++)
++      starved_result(tiles[run], others[run], res_percent[run]);
 +    check_counters("starved_result");
 +  endtask
 +
    // KILL
    // An opaque hit on a buffered block, then a same-ray hit on an unbuffered
    // block 5, 6 or 7 cycles later: the later hit must make no fill request.
-@@ -2140,6 +2378,9 @@
-       join
-     wait_idle(2000, "core_reset, slot held from T3");
-     check_counters("core_reset");
-+
-+    // pulses of two edges, one edge and none
-+    test_short_reset();
-   endtask
- 
-   // Straight after a core reset a tile takes its buffer slots in the order 0,
-@@ -2208,6 +2449,101 @@
+@@ -2208,6 +2445,100 @@
          request_close(tile, slot, sb.generation[tile][slot], first_port + 3, 0);
    endtask
  
@@ -681,27 +663,37 @@
 +    check_counters(what);
 +  endtask
 +
++  // pulses in a loop, as in test_odd_ports
 +  task automatic test_short_reset();
-+    int edges = -1;
-+    if ($value$plusargs("reset_edges=%d", edges)) begin
-+      short_reset_pulse(edges);
-+      return;
-+    end
-+    short_reset_pulse(2);
-+    short_reset_pulse(1);
-+    short_reset_pulse(0);
++    int pulses[$] = '{2, 1, 0};
++    int edges;
++    if ($value$plusargs("reset_edges=%d", edges))
++      pulses = '{edges};
++    foreach (pulses[i])
++      short_reset_pulse(pulses[i]);
 +  endtask
 +
    // APB RESET
    // The slave leaves presetn on the second pclk edge after it rises, so an
    // access set up with the rise waits two cycles longer than on an idle bus.
-@@ -3026,6 +3362,9 @@
+@@ -3026,9 +3357,20 @@
          test_calls();
        end
        "call_count": test_call_count();
-+      "short_reset": test_short_reset();
-+      "starved_result": test_starved_result();
-+      "odd_ports": test_odd_ports();
++      "short_reset", "starved_result", "odd_ports": ;
        "xreset": test_xreset();
        default: report_error($sformatf("unknown test %s", test_name));
      endcase
++
++    // A chained run is called once, here, rather than at the end of its host
++    // run and again in the case. Verilator compiles the whole case as one C++
++    // function, and two copies of each run made it too large to compile in time.
++    if (test_name inside {"core_reset", "short_reset"})
++      test_short_reset();
++    if (test_name inside {"backpressure", "starved_result"})
++      test_starved_result();
++    if (test_name inside {"hotspot", "odd_ports"})
++      test_odd_ports();
+   endtask
+ 
+   // MAIN
