@@ -1,5 +1,6 @@
 source flow/omu/setup.tcl
 source tools/nets.tcl
+source tools/repair.tcl
 
 read_platform 0 {SS FF}
 read_tile_views 0 {SS FF}
@@ -32,7 +33,7 @@ foreach nets $levels {
 # GLOBAL ROUTE AND REPAIR
 global_route -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin [level_setting setup_margin 0]
+repair_setup [level_setting setup_margin 0] [level_setting few_cells 0]
 hold_repair 10
 detailed_placement
 global_route -start_incremental
