@@ -29,12 +29,12 @@ gds: $(TILE_BUILD)/omu_tile.gds $(TOP_BUILD)/omu.gds
 # CONTENT STAMPS
 # A stage runs again only when the content of one of its inputs changes. Each
 # stamp holds the hashes of the inputs and is rewritten only when they differ,
-# so a touched but unchanged file starts nothing.
+# so a touched but unchanged file starts nothing. The new hashes go to a file
+# named after the shell's process, as two makes may check one stamp at once.
 define content_stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new && if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # TILE
@@ -78,9 +78,9 @@ TOP_SETUP := $(FLOW_LIB) flow/levels.tcl flow/omu/setup.tcl constraints/omu.func
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/synth.v $(TOP_SETUP) flow/omu/floorplan.tcl flow/omu/pdn.tcl flow/omu/ports.tcl
 TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan.odb $(TOP_SETUP) flow/omu/place.tcl
 TOP_CTS_INPUTS := $(TOP_BUILD)/place.odb $(TOP_SETUP) flow/omu/cts.tcl
-TOP_ROUTE_INPUTS := $(TOP_BUILD)/cts.odb $(TOP_SETUP) flow/omu/route.tcl
-TOP_ECO_INPUTS := $(TOP_BUILD)/route.odb $(TOP_SETUP) flow/omu/eco.tcl flow/omu/ports.tcl
-TOP_CLOSE_INPUTS := $(TOP_BUILD)/eco.odb $(TOP_SETUP) flow/omu/close.tcl flow/omu/ports.tcl
+TOP_ROUTE_INPUTS := $(TOP_BUILD)/cts.odb $(TOP_SETUP) flow/omu/route.tcl tools/nets.tcl tools/repair.tcl
+TOP_ECO_INPUTS := $(TOP_BUILD)/route.odb $(TOP_SETUP) flow/omu/eco.tcl flow/omu/ports.tcl tools/edits.tcl
+TOP_CLOSE_INPUTS := $(TOP_BUILD)/eco.odb $(TOP_SETUP) flow/omu/close.tcl flow/omu/ports.tcl tools/edits.tcl
 
 $(eval $(call content_stamp,$(TOP_BUILD)/floorplan.sha256,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,$(TOP_BUILD)/place.sha256,$(TOP_PLACE_INPUTS)))
@@ -112,55 +112,27 @@ $(TOP_BUILD)/views/omu.lef: $(TOP_BUILD)/close.odb flow/omu/views.tcl
 	$(call layout,flow/omu/views.tcl,$(TOP_BUILD),$(TOP_BUILD)/views.log)
 
 # REVISION 1.1
-# The patch under eco/ applies to copies of rtl/ and tb/ in the build folder,
-# whose sources release 1.0 keeps. The change reaches the layout as an ECO on
-# release 1.0's final top: the patch module, synthesized alone, is placed,
-# joined to the release's nets and routed by flow/omu/eco1.tcl. The full
-# synthesis of the patched RTL is what equivalence compares against.
+# The patches under eco/ apply in order to copies of rtl/ and tb/ in the build
+# folder, whose sources release 1.0 keeps: revision 1.1's CALL_COUNT register,
+# then the repairs of the core reset, the result pick and the followers of the
+# port slices. The patched RTL is laid out twice: at 1.0 GHz as revision 1.1
+# (eco1.mk) and at 909 ps as the 1.1 GHz grade (grade.mk), on the grade's
+# tiles in both.
 ECO_SOURCE := build/eco1
-ECO_BUILD := build/omu-eco1
-ECO_PATCH := eco/revision-1.1.patch
+ECO_PATCHES := eco/revision-1.1.patch eco/repairs.patch
 ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 ECO_BENCH := $(ECO_SOURCE)/tb/omu_ref.sv $(ECO_SOURCE)/tb/omu_tb.sv
 
 ECO_RELEASE_BENCH := tb/omu_ref.sv tb/omu_tb.sv
-$(eval $(call content_stamp,$(ECO_SOURCE)/inputs.sha256,$(RTL) $(ECO_RELEASE_BENCH) $(ECO_PATCH)))
+$(eval $(call content_stamp,$(ECO_SOURCE)/inputs.sha256,$(RTL) $(ECO_RELEASE_BENCH) $(ECO_PATCHES)))
 $(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha256
 	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb
 	mkdir -p $(ECO_SOURCE)/tb
 	cp -r rtl $(ECO_SOURCE)/
 	cp $(ECO_RELEASE_BENCH) $(ECO_SOURCE)/tb/
-	patch -s -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $(ECO_PATCH)
+	$(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $(patch) &&) true
 	touch $@
 $(ECO_RTL) $(ECO_BENCH): $(ECO_SOURCE)/applied
-
-ECO_SYNTH_INPUTS := $(ECO_RTL) constraints/omu.func.sdc tools/synth.tcl
-$(eval $(call content_stamp,$(ECO_BUILD)/synth/inputs.sha256,$(ECO_SYNTH_INPUTS)))
-$(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/synth/inputs.sha256
-	$(call synthesize,omu,$(ECO_BUILD)/synth,constraints/omu.func.sdc,$(ECO_RTL),omu_tile)
-
-ECO_PATCH_SOURCES := $(ECO_SOURCE)/rtl/omu_pkg.sv eco/omu_config_patch.sv
-$(eval $(call content_stamp,$(ECO_BUILD)/patch/inputs.sha256,$(ECO_PATCH_SOURCES) eco/omu_config_patch.sdc tools/synth.tcl))
-$(ECO_BUILD)/patch/synth.v: $(ECO_BUILD)/patch/inputs.sha256
-	$(call synthesize,omu_config_patch,$(ECO_BUILD)/patch,eco/omu_config_patch.sdc,$(ECO_PATCH_SOURCES))
-
-$(ECO_BUILD)/patch/edits.tcl: $(ECO_BUILD)/patch/synth.v $(ECO_BUILD)/synth/synth.v flow/omu/eco1_edits.py
-	python3 flow/omu/eco1_edits.py $(ECO_BUILD)/patch/synth.v $(ECO_BUILD)/synth/synth.v u_config $@
-
-ECO_INPUTS := $(TOP_BUILD)/final.def $(TOP_BUILD)/scan_chains.txt $(ECO_BUILD)/patch/edits.tcl $(TOP_SETUP) \
-    flow/omu/eco1.tcl tools/edits.tcl
-$(eval $(call content_stamp,$(ECO_BUILD)/eco1.sha256,$(ECO_INPUTS)))
-$(ECO_BUILD)/final.def: $(ECO_BUILD)/eco1.sha256
-	START=$(TOP_BUILD)/final.def EDITS=$(ECO_BUILD)/patch/edits.tcl CHAINS_IN=$(TOP_BUILD)/scan_chains.txt \
-	    $(call layout,flow/omu/eco1.tcl,$(ECO_BUILD),$(ECO_BUILD)/eco1.log)
-$(ECO_BUILD)/eco1.odb $(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/final.def
-$(TOP_BUILD)/scan_chains.txt: $(TOP_BUILD)/place.odb
-
-$(ECO_BUILD)/omu.gds: $(ECO_BUILD)/final.def $(TILE_BUILD)/views/omu_tile.lef $(TILE_BUILD)/omu_tile.gds flow/lib/stream_gds.py
-	$(STREAM) omu $< $@ $(TILE_BUILD)/views/omu_tile.lef $(TILE_BUILD)/omu_tile.gds > $(ECO_BUILD)/stream.log 2>&1
-
-.PHONY: eco1
-eco1: $(ECO_BUILD)/final.def $(ECO_BUILD)/omu.gds $(ECO_BUILD)/synth/synth.v
 
 # CHECKS
 # The scan shift runs on the routed netlists, the top's with the tiles inside.
@@ -192,39 +164,55 @@ doc/omu.png: $(TOP_BUILD)/final.def $(TILE_VIEWS) scripts/layout_picture.tcl
 
 # SIGN-OFF
 # The tile's run starts as soon as its GDS and views exist and goes on beside
-# the top's layout; the top's run follows both, since it reads the tile's run
-# on the same GDS, and revision 1.1's run follows the top's, so one top run
-# goes at a time. The three hot-spot runs go beside them, and the own checks
-# of both top layouts come after, three at a time. A level's run is redone only when the content
-# of one of its inputs changes or its last run failed. Every level and check
-# runs even where one fails, and the target fails at the end. SIGNOFF_FLAGS =
-# --record writes the figures to runs/signoff.csv. Threads: the layout 8, the
-# tile's run 6, the top's 11, each hot-spot run HOTSPOT_CORES (3).
+# the top's layout, and the top's run follows both, since it reads the tile's
+# run on the same GDS. The hot-spot runs go beside them, and the own checks of
+# the top layout come after, three at a time. A level's run is redone only
+# when the content of one of its inputs changes or its last run failed. Every
+# level and check runs even where one fails, and the target fails at the end.
+# SIGNOFF_FLAGS = --record writes the figures to runs/signoff.csv. Threads:
+# the layout 8, the tile's run 6, the top's 11, each hot-spot run
+# HOTSPOT_CORES (3).
 SIGNOFF_FLAGS ?=
 SIGNOFF_TILE_CORES ?= 6
 SIGNOFF_TOP_CORES ?= 11
 .PHONY: signoff-runs signoff-release
 
-# make signoff signs off both speed grades, one after the other: release 1.0
-# and revision 1.1 at 1.0 GHz here, the 1.1 GHz grade in grade.mk. Each
-# target can also run alone, from its own clean checkout.
+# Every run of a whole top, hot-spot runs and flat timing sessions included,
+# holds one of TOP_SLOTS slots, whichever target started it. A top run takes
+# 9 GB of memory, and two with three flat sessions beside them once ran the
+# machine out of its 47 GB (runs/grade-signoff.rst).
+TOP_SLOTS ?= 3
+TOP_SLOT := scripts/run_slot.sh build/signoff/slots $(TOP_SLOTS)
+
+# make signoff signs off both speed grades side by side: release 1.0 here,
+# and the 1.1 GHz grade with revision 1.1 at 1.0 GHz, which share its tile, in
+# grade.mk and eco1.mk. What both
+# read is made first, in one make: the release's tile views and top floorplan
+# (the grade's frozen check reads the floorplan), the bench's clock gate model
+# and the sign-off version, with the grade's tile laid out beside them. The
+# release's target then runs at a lower priority, as the grade's is the
+# longer. Each target can also run alone, from its own clean checkout.
 signoff:
-	-$(MAKE) signoff-release; echo $$? > build/signoff.release
-	-$(MAKE) signoff-1100; echo $$? > build/signoff.1100
-	! cat build/signoff.release build/signoff.1100 | grep -qv '^0$$'
+	@mkdir -p build/signoff
+	-$(MAKE) -j 2 build/signoff/version.txt $(ICG_MODEL) $(TOP_BUILD)/floorplan.def $(GRADE_TILE_VIEWS) \
+	    $(GRADE_TILE_BUILD)/omu_tile.gds; echo $$? > build/signoff.shared
+	-{ nice -n 5 $(MAKE) signoff-release > build/signoff-release.log 2>&1; echo $$? > build/signoff.release; } & \
+	{ $(MAKE) signoff-1100 > build/signoff-1100.log 2>&1; echo $$? > build/signoff.1100; }; wait
+	tail -n 12 build/signoff-release.log build/signoff-1100.log
+	! cat build/signoff.shared build/signoff.release build/signoff.1100 | grep -qv '^0$$'
 
 signoff-release:
 	@mkdir -p build/signoff
-	@for level in omu_tile omu omu-eco1; do \
+	@for level in omu_tile omu; do \
 	    grep -qx 0 build/signoff/$$level.status 2> /dev/null || rm -f build/signoff/$$level.status; \
 	done
-	-$(MAKE) -k -j 4 signoff-runs tile-hotspot-power hotspot-power hotspot-power-eco1; echo $$? > build/signoff.runs
-	-$(MAKE) -k -j 3 scan-check check-clock-taps check-floorplan layout-checks bench-4state $(ECO_CHECK_TARGETS); \
+	-$(MAKE) -k -j 4 signoff-runs tile-hotspot-power hotspot-power; echo $$? > build/signoff.runs
+	-$(MAKE) -k -j 3 scan-check check-clock-taps check-floorplan layout-checks bench-4state; \
 	    echo $$? > build/signoff.checks
-	cat build/signoff/omu_tile.status build/signoff/omu.status build/signoff/omu-eco1.status build/signoff.runs build/signoff.checks
-	! cat build/signoff/omu_tile.status build/signoff/omu.status build/signoff/omu-eco1.status build/signoff.runs build/signoff.checks | grep -qv '^0$$'
+	cat build/signoff/omu_tile.status build/signoff/omu.status build/signoff.runs build/signoff.checks
+	! cat build/signoff/omu_tile.status build/signoff/omu.status build/signoff.runs build/signoff.checks | grep -qv '^0$$'
 
-signoff-runs: build/signoff/omu_tile.status build/signoff/omu.status build/signoff/omu-eco1.status
+signoff-runs: build/signoff/omu_tile.status build/signoff/omu.status
 
 # What each level's run reads: its configuration, design, bench and models,
 # constraints, the built views, and the sign-off command's version. The
@@ -232,8 +220,7 @@ signoff-runs: build/signoff/omu_tile.status build/signoff/omu.status build/signo
 # signs nothing off again.
 build/signoff/version.txt: FORCE
 	@mkdir -p $(@D)
-	@signoff --version > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; signoff --version > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 SIGNOFF_COMMON := build/signoff/version.txt $(RTL) $(filter-out %.rst,$(sort $(wildcard tb/* models/*)))
 SIGNOFF_TILE_INPUTS := $(SIGNOFF_COMMON) signoff/omu_tile.toml signoff/omu_tile.limits.toml designs/omu_tile.json \
     $(wildcard constraints/omu_tile.*.sdc) $(TILE_BUILD)/synth/synth.v $(TILE_BUILD)/route.def $(TILE_BUILD)/omu_tile.gds $(TILE_VIEWS)
@@ -242,11 +229,6 @@ SIGNOFF_TOP_INPUTS := $(SIGNOFF_COMMON) signoff/omu.toml signoff/omu.common.toml
     $(TILE_BUILD)/omu_tile.gds $(TILE_VIEWS) build/signoff/omu_tile.status
 $(eval $(call content_stamp,build/signoff/omu_tile.sha256,$(SIGNOFF_TILE_INPUTS)))
 $(eval $(call content_stamp,build/signoff/omu.sha256,$(SIGNOFF_TOP_INPUTS)))
-SIGNOFF_ECO_INPUTS := build/signoff/version.txt $(ECO_RTL) $(ECO_BENCH) $(filter-out %.rst,$(sort $(wildcard models/*))) \
-    signoff/omu-eco1.toml signoff/omu.common.toml signoff/omu.limits.toml designs/omu-eco1.json \
-    $(wildcard constraints/omu.*.sdc) $(ECO_BUILD)/synth/synth.v $(ECO_BUILD)/final.def $(ECO_BUILD)/omu.gds \
-    $(TOP_BUILD)/final.def $(TILE_BUILD)/omu_tile.gds $(TILE_VIEWS) build/signoff/omu.status
-$(eval $(call content_stamp,build/signoff/omu-eco1.sha256,$(SIGNOFF_ECO_INPUTS)))
 
 # The sign-off runs stay off the line that calls make, which make -n would run.
 build/signoff/omu_tile.status: build/signoff/omu_tile.sha256
@@ -254,13 +236,8 @@ build/signoff/omu_tile.status: build/signoff/omu_tile.sha256
 	tail -n 3 build/signoff_omu_tile.log
 
 build/signoff/omu.status: build/signoff/omu.sha256 $(TOP_BUILD)/views/omu.lef
-	signoff run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) signoff/omu.toml > build/signoff_omu.log 2>&1; echo $$? > $@
+	$(TOP_SLOT) signoff run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) signoff/omu.toml > build/signoff_omu.log 2>&1; echo $$? > $@
 	tail -n 3 build/signoff_omu.log
-
-# Revision 1.1 follows release 1.0's top, so one top run goes at a time.
-build/signoff/omu-eco1.status: build/signoff/omu-eco1.sha256
-	signoff run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) signoff/omu-eco1.toml > build/signoff_omu-eco1.log 2>&1; echo $$? > $@
-	tail -n 3 build/signoff_omu-eco1.log
 
 # HOT SPOT
 # The top's power and IR on the bench's hot-spot west window, in which four
@@ -271,7 +248,7 @@ HOTSPOT_TILE_MW := 8.15
 HOTSPOT_CORES ?= 3
 hotspot-power: gds build/signoff/omu_tile.status
 	python3 scripts/hotspot_config.py signoff/omu.toml west omu_tile=$(HOTSPOT_TILE_MW) > build/omu_hotspot.toml
-	signoff run -j $(HOTSPOT_CORES) --only power,ir --out build/signoff/omu-hotspot build/omu_hotspot.toml
+	$(TOP_SLOT) signoff run -j $(HOTSPOT_CORES) --only power,ir --out build/signoff/omu-hotspot build/omu_hotspot.toml
 
 clean:
 	rm -rf $(TILE_BUILD) $(TOP_BUILD)
@@ -280,5 +257,5 @@ FORCE:
 
 include ci.mk
 include handoff.mk
-include eco1.mk
 include grade.mk
+include eco1.mk

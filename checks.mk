@@ -7,6 +7,10 @@ CHECKS_BUILD := build/checks
 CHECK_STAGE_omu_tile ?= route
 CHECK_STAGE_omu ?= final
 
+# $(call keep_log,COMMAND): COMMAND's output goes to the target, which is
+# kept only where COMMAND passed. A failed log is shown and left as .failed.
+keep_log = { $(1); } > $@.new 2>&1 && mv $@.new $@ || { cat $@.new; mv $@.new $@.failed; false; }
+
 signed_off = $(shell test build/signoff/$(1)/layout/final.v -nt build/$(1)/$(CHECK_STAGE_$(1)).def && echo yes)
 level_netlist = $(if $(call signed_off,$(1)),build/signoff/$(1)/layout/final.v,$(CHECKS_BUILD)/$(1)/$(CHECK_STAGE_$(1)).v)
 level_spef = $(if $(call signed_off,$(1)),build/signoff/$(1)/parasitics/$(2).spef,$(CHECKS_BUILD)/$(1)/$(CHECK_STAGE_$(1)).spef)
@@ -34,9 +38,11 @@ $(CHECKS_BUILD)/%.v $(CHECKS_BUILD)/%.spef: build/%.def scripts/export_level.tcl
 # $(call flat_session,SCRIPT,MODE,CORNER,NAME,TOP,TILE,SDC): one mode and
 # corner a session, with TOP as the top's level and TILE as its tile's
 # (omu_tile where not given). SDC names the top's constraints where they are
-# not omu's. Its report is printed, or a failure where it wrote none.
+# not omu's. Its report is printed, or a failure where it wrote none. A
+# session holds the whole design with its parasitics, so it takes one of the
+# slots of the top runs (Makefile).
 flat_session = rm -f $(CHECKS_BUILD)/$(4).rpt; \
-    MODE=$(2) CORNER=$(3) REPORT=$(CHECKS_BUILD)/$(4).rpt$(if $(7), SDC_LEVEL=$(7)) \
+    $(TOP_SLOT) env MODE=$(2) CORNER=$(3) REPORT=$(CHECKS_BUILD)/$(4).rpt$(if $(7), SDC_LEVEL=$(7)) \
     TILE_NETLIST=$(call level_netlist,$(or $(6),omu_tile)) TOP_NETLIST=$(call level_netlist,$(5)) \
     TILE_SPEF=$(call level_spef,$(or $(6),omu_tile),$(3)) TOP_SPEF=$(call level_spef,$(5),$(3)) \
     $(call layout,$(1),$(CHECKS_BUILD),$(CHECKS_BUILD)/$(4).log) || failed=1; \

@@ -20,7 +20,7 @@ CI_EARLY_CORES ?= 2
 CI_FUNCTION_CHECKS := lock,design,bench,coverage
 CI_LOG := build/ci
 CI_MUTANT_STEPS := mutants-top mutants-tile
-CI_OTHER_STEPS := function-top function-tile function-eco1 synth-tile synth-top synth-eco1 place-tile views-tile \
+CI_OTHER_STEPS := function-top function-tile function-eco1 synth-tile synth-top place-tile views-tile \
 	gate-tile netlist-tile equiv-tile floorplan early-tile early-top
 CI_STEPS = $(CI_MUTANT_STEPS) $(CI_OTHER_STEPS)
 
@@ -81,9 +81,9 @@ ci-function-tile:
 		--out build/signoff/ci-omu_tile $(call ci_log,function-tile)
 	@$(call ci_done,function-tile)
 
-# Revision 1.1: the patch applied to copies of rtl/ and tb/, then the design,
-# bench and coverage checks of the patched RTL. Its mutants run only in make
-# signoff, as a third mutant run would take CI past its 20 minutes.
+# Revision 1.1: the patches applied to copies of rtl/ and tb/, then the
+# design, bench and coverage checks of the patched RTL. Its mutants run only
+# in make signoff, as a third mutant run would take CI past its 20 minutes.
 ci-function-eco1: $(ECO_RTL) $(ECO_BENCH)
 	@signoff run signoff/omu-eco1.toml -j $(CI_FUNCTION_CORES) --only $(CI_FUNCTION_CHECKS) \
 		--out build/signoff/ci-omu-eco1 $(call ci_log,function-eco1)
@@ -95,10 +95,6 @@ ci-synth-tile: $(TILE_BUILD)/synth/synth.v
 
 ci-synth-top: $(TOP_BUILD)/synth/synth.v
 	@$(call ci_done,synth-top)
-
-# The patched RTL in full, and the patch module alone with the ECO's edits.
-ci-synth-eco1: $(ECO_BUILD)/synth/synth.v $(ECO_BUILD)/patch/edits.tcl
-	@$(call ci_done,synth-eco1)
 
 ci-place-tile: $(TILE_BUILD)/place.odb ci-synth-tile
 	@$(call ci_done,place-tile,synth-tile)

@@ -1,76 +1,127 @@
-# REVISION 1.1
-# The own checks, hot-spot run, IR maps and hand-off views of revision 1.1,
-# the ECO made on release 1.0's final top layout. Its level is omu-eco1, whose
-# last stage is the ECO's final DEF, and it is read from its sign-off run in
-# build/signoff/omu-eco1 where that run is newer, as the release's levels are.
-# Each check keeps its log only where it passed, so it runs again once the
-# content of an input changes or after a failure.
-ECO_LEVEL := $(notdir $(ECO_BUILD))
+# REVISION 1.1 AT 1.0 GHZ
+# Revision 1.1 is laid out from its patched RTL at 1.0 GHz, as omu-eco1, with
+# the release's constraints and limits. Its tiles are the 1.1 GHz grade's
+# (omu_tile_1100), laid out from the same RTL, whose 909 ps layout also meets
+# 1.0 GHz, so the tile's sign-off run is the grade's. The top runs the same
+# stage scripts as the release's and the grade's, with its settings in
+# flow/levels/omu-eco1.tcl. Its own checks, hot-spot run, IR maps and hand-off
+# follow the grade's. The ECO on release 1.0's top that revision 1.1 was
+# before the repairs (flow/omu/eco1.tcl) is no longer built.
+ECO_LEVEL := omu-eco1
+ECO_BUILD := build/$(ECO_LEVEL)
 ECO_LAYOUT := $(ECO_BUILD)/final.def
 ECO_CHAINS := $(ECO_BUILD)/scan_chains.txt
 ECO_CHECKS := $(CHECKS_BUILD)/$(ECO_LEVEL)
-CHECK_STAGE_$(ECO_LEVEL) ?= final
+ECO_SDC := constraints/omu.func.sdc
 
 ECO_CHECK_TARGETS := scan-check-eco1 check-clock-taps-eco1 check-floorplan-eco1 \
 	check-flat-timing-eco1 check-clock-tree-eco1 check-slvt-eco1 bench-4state-eco1
 
-.PHONY: eco1-checks $(ECO_CHECK_TARGETS) hotspot-power-eco1 picture-eco1 ir-maps-eco1 handoff-eco1
+.PHONY: eco1 eco1-checks $(ECO_CHECK_TARGETS) hotspot-power-eco1 picture-eco1 ir-maps-eco1 handoff-eco1
 
-# $(call keep_log,COMMAND): COMMAND's output goes to the target, which is
-# kept only where COMMAND passed. A failed log is shown and left as .failed.
-keep_log = { $(1); } > $@.new 2>&1 && mv $@.new $@ || { cat $@.new; mv $@.new $@.failed; false; }
+eco1: $(ECO_LAYOUT) $(ECO_BUILD)/omu.gds $(ECO_BUILD)/views/omu.lef
+
+# LEVEL
+# The module, constraints and tile of the level, for the exports and flat
+# sessions of checks.mk.
+CHECK_STAGE_$(ECO_LEVEL) ?= final
+LEVEL_DESIGN_$(ECO_LEVEL) := omu
+LEVEL_TILE_$(ECO_LEVEL) := $(GRADE_TILE)
+
+# SYNTHESIS
+$(eval $(call content_stamp,$(ECO_BUILD)/synth/inputs.sha256,$(ECO_RTL) $(ECO_SDC) tools/synth.tcl))
+$(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/synth/inputs.sha256
+	$(call synthesize,omu,$(ECO_BUILD)/synth,$(ECO_SDC),$(ECO_RTL),omu_tile)
+
+# LAYOUT
+ECO_SETUP := $(FLOW_LIB) $(LEVELS) flow/levels/$(ECO_LEVEL).tcl flow/omu/setup.tcl $(ECO_SDC) $(GRADE_TILE_VIEWS)
+$(eval $(call content_stamp,$(ECO_BUILD)/floorplan.sha256,$(ECO_BUILD)/synth/synth.v $(ECO_SETUP) flow/omu/floorplan.tcl flow/omu/pdn.tcl flow/omu/ports.tcl $(TOP_BUILD)/floorplan.def))
+$(eval $(call content_stamp,$(ECO_BUILD)/place.sha256,$(ECO_BUILD)/floorplan.odb $(ECO_SETUP) flow/omu/place.tcl))
+$(eval $(call content_stamp,$(ECO_BUILD)/cts.sha256,$(ECO_BUILD)/place.odb $(ECO_SETUP) flow/omu/cts.tcl))
+$(eval $(call content_stamp,$(ECO_BUILD)/route.sha256,$(ECO_BUILD)/cts.odb $(ECO_SETUP) flow/omu/route.tcl tools/nets.tcl tools/repair.tcl))
+$(eval $(call content_stamp,$(ECO_BUILD)/eco.sha256,$(ECO_BUILD)/route.odb $(ECO_SETUP) flow/omu/eco.tcl flow/omu/ports.tcl tools/edits.tcl))
+$(eval $(call content_stamp,$(ECO_BUILD)/close.sha256,$(ECO_BUILD)/eco.odb $(ECO_SETUP) flow/omu/close.tcl flow/omu/ports.tcl tools/edits.tcl))
+
+ECO_ENV := LEVEL=$(ECO_LEVEL) TILE_VIEWS=$(GRADE_TILE_BUILD)/views
+$(ECO_BUILD)/%.odb: $(ECO_BUILD)/%.sha256
+	$(ECO_ENV) $(call layout,flow/omu/$*.tcl,$(ECO_BUILD),$(ECO_BUILD)/$*.log)
+
+$(ECO_BUILD)/close.def: $(ECO_BUILD)/close.odb
+$(ECO_BUILD)/place.def: $(ECO_BUILD)/place.odb
+$(ECO_CHAINS): $(ECO_BUILD)/place.odb
+$(eval $(call content_stamp,$(ECO_BUILD)/trim.sha256,$(ECO_BUILD)/close.def $(ECO_SETUP) flow/omu/trim.tcl flow/omu/trim_choose.py flow/omu/trim_write.tcl))
+$(ECO_LAYOUT): $(ECO_BUILD)/trim.sha256
+	$(foreach corner,SS TT FF,$(ECO_ENV) CORNER=$(corner) BUILD=$(ECO_BUILD) \
+	    openroad -no_splash -exit flow/omu/trim.tcl > $(ECO_BUILD)/trim_$(corner).log 2>&1 &&) true
+	python3 flow/omu/trim_choose.py $(ECO_BUILD) SS TT FF > $(ECO_BUILD)/trim.log
+	$(ECO_ENV) BUILD=$(ECO_BUILD) openroad -no_splash -exit flow/omu/trim_write.tcl > $(ECO_BUILD)/trim_write.log 2>&1
+
+$(ECO_BUILD)/omu.gds: $(ECO_LAYOUT) $(GRADE_TILE_BUILD)/views/omu_tile.lef $(GRADE_TILE_BUILD)/omu_tile.gds flow/lib/stream_gds.py
+	$(STREAM) omu $< $@ $(GRADE_TILE_BUILD)/views/omu_tile.lef $(GRADE_TILE_BUILD)/omu_tile.gds > $(ECO_BUILD)/stream.log 2>&1
+
+$(ECO_BUILD)/views/omu.lef: $(ECO_LAYOUT) flow/omu/views.tcl
+	$(ECO_ENV) $(call layout,flow/omu/views.tcl,$(ECO_BUILD),$(ECO_BUILD)/views.log)
+
+# SIGN-OFF RUN
+# The run reads the grade's tile run, and goes beside the grade's top run.
+SIGNOFF_ECO_INPUTS := $(GRADE_SIGNOFF_COMMON) signoff/$(ECO_LEVEL).toml signoff/omu.common.toml signoff/omu.limits.toml \
+    designs/$(ECO_LEVEL).json $(wildcard constraints/omu.*.sdc) $(ECO_BUILD)/synth/synth.v $(ECO_LAYOUT) \
+    $(ECO_BUILD)/omu.gds $(GRADE_TILE_BUILD)/omu_tile.gds $(GRADE_TILE_VIEWS) $(TOP_BUILD)/floorplan.def \
+    build/signoff/$(GRADE_TILE).status
+$(eval $(call content_stamp,build/signoff/$(ECO_LEVEL).sha256,$(SIGNOFF_ECO_INPUTS)))
+
+build/signoff/$(ECO_LEVEL).status: build/signoff/$(ECO_LEVEL).sha256 $(ECO_BUILD)/views/omu.lef
+	$(TOP_SLOT) signoff run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) signoff/$(ECO_LEVEL).toml > build/signoff_$(ECO_LEVEL).log 2>&1; echo $$? > $@
+	tail -n 3 build/signoff_$(ECO_LEVEL).log
 
 # ALL CHECKS
-# The own checks and the hot-spot run, three at a time as in the release's
-# sign-off. Every one runs even where another fails.
 eco1-checks:
 	$(MAKE) -k -j 3 $(ECO_CHECK_TARGETS) hotspot-power-eco1
 
 # SCAN SHIFT
-# The ECO's top netlist with the routed tiles inside, against the ECO's own
-# chain file.
-ECO_SCAN_INPUTS := $(ECO_LAYOUT) $(ECO_CHAINS) $(TILE_BUILD)/route.def $(TILE_BUILD)/scan_chains.txt \
-	$(TILE_BUILD)/views/omu_tile.lef scripts/scan_shift.sh scripts/scan_shift_tb.sv scripts/write_netlist.tcl
+# The top on all 38 chains with the grade's routed tiles inside.
+ECO_SCAN_INPUTS := $(ECO_LAYOUT) $(ECO_CHAINS) $(GRADE_TILE_LAYOUT) $(GRADE_TILE_CHAINS) \
+	$(GRADE_VIEWS_FOLDER)/omu_tile.lef $(GRADE_SCAN_SCRIPTS)
 $(eval $(call content_stamp,$(ECO_CHECKS)/scan.sha256,$(ECO_SCAN_INPUTS)))
 $(ECO_CHECKS)/scan.log: $(ECO_CHECKS)/scan.sha256
-	$(call keep_log,DEF=$(ECO_LAYOUT) TILE_DEF=$(TILE_BUILD)/route.def TOP_CHAINS=$(ECO_CHAINS) \
-	    SCAN_WORK=$(ECO_CHECKS)/scan scripts/scan_shift.sh omu)
+	$(call keep_log,DEF=$(ECO_LAYOUT) TOP_CHAINS=$(ECO_CHAINS) TILE_DEF=$(GRADE_TILE_LAYOUT) \
+	    TILE_CHAINS=$(GRADE_TILE_CHAINS) TILE_VIEWS=$(GRADE_VIEWS_FOLDER) SCAN_WORK=$(ECO_CHECKS)/scan \
+	    scripts/scan_shift.sh omu && $(call scan_passed,38,$(ECO_CHECKS)/scan))
 
 scan-check-eco1: $(ECO_CHECKS)/scan.log
-	@grep -v '^- ' $<
+	@grep -hv '^- ' $<
 
 # CLOCK TAPS
-ECO_TAPS_INPUTS := $(ECO_LAYOUT) $(TILE_VIEWS) constraints/omu.func.sdc scripts/check_clock_taps.tcl
+ECO_TAPS_INPUTS := $(ECO_LAYOUT) $(GRADE_TILE_VIEWS) $(ECO_SDC) scripts/check_clock_taps.tcl
 $(eval $(call content_stamp,$(ECO_CHECKS)/taps.sha256,$(ECO_TAPS_INPUTS)))
 $(ECO_CHECKS)/taps.log: $(ECO_CHECKS)/taps.sha256
 	@mkdir -p $(ECO_CHECKS)/taps
 	$(call keep_log,failed=0; for corner in SS TT FF; do \
-	    DEF=$(ECO_LAYOUT) CORNER=$$corner WORK=$(ECO_CHECKS)/taps openroad -no_splash -exit scripts/check_clock_taps.tcl \
-	        > $(ECO_CHECKS)/taps/$$corner.log 2>&1 || failed=1; \
+	    DEF=$(ECO_LAYOUT) CORNER=$$corner TILE_VIEWS=$(GRADE_VIEWS_FOLDER) SDC_LEVEL=omu WORK=$(ECO_CHECKS)/taps \
+	        openroad -no_splash -exit scripts/check_clock_taps.tcl > $(ECO_CHECKS)/taps/$$corner.log 2>&1 || failed=1; \
 	    tail -n 14 $(ECO_CHECKS)/taps/$$corner.log; \
+	    grep -q "^PASS $$corner: 12 taps" $(ECO_CHECKS)/taps/$$corner.log || failed=1; \
 	done; test $$failed -eq 0)
 
 check-clock-taps-eco1: $(ECO_CHECKS)/taps.log
 	@cat $<
 
 # FLOORPLAN
-# The ECO has no placed DEF of its own, so its final DEF is checked: the
-# outline, utilization, pins, tile row, channels and halos as at placement,
-# the layers of the routed wires as well, and the ECO's chains through the
-# buffers that routing added.
-ECO_FLOORPLAN_INPUTS := $(ECO_LAYOUT) $(ECO_CHAINS) $(TILE_BUILD)/views/omu_tile.lef signoff/omu.limits.toml \
-	$(sort $(wildcard flow/omu/*.tcl)) scripts/check_floorplan.tcl
+ECO_FLOORPLAN_INPUTS := $(ECO_BUILD)/place.def $(ECO_CHAINS) $(GRADE_VIEWS_FOLDER)/omu_tile.lef \
+	signoff/omu.limits.toml $(sort $(wildcard flow/omu/*.tcl)) scripts/check_floorplan.tcl
 $(eval $(call content_stamp,$(ECO_CHECKS)/floorplan.sha256,$(ECO_FLOORPLAN_INPUTS)))
 $(ECO_CHECKS)/floorplan.log: $(ECO_CHECKS)/floorplan.sha256
-	$(call keep_log,LEVEL=omu DEF=$(ECO_LAYOUT) CHAINS=$(ECO_CHAINS) openroad -no_splash -exit scripts/check_floorplan.tcl)
+	$(call keep_log,LEVEL=omu DESIGN=omu TILE_VIEWS=$(GRADE_VIEWS_FOLDER) DEF=$(ECO_BUILD)/place.def \
+	    CHAINS=$(ECO_CHAINS) openroad -no_splash -exit scripts/check_floorplan.tcl)
 
 check-floorplan-eco1: $(ECO_CHECKS)/floorplan.log
-	@grep '^PASS\|^FAIL\|failed' $<
+	@grep -h '^PASS\|^FAIL\|failed' $<
 
 # FLAT TIMING AND CLOCK TREE
-# The ECO's top with the release's tiles inside, at SS and FF.
-ECO_FLAT_INPUTS := $(call level_netlist,omu_tile) $(call level_netlist,$(ECO_LEVEL)) \
-	$(foreach corner,SS FF,$(call level_spef,omu_tile,$(corner)) $(call level_spef,$(ECO_LEVEL),$(corner))) \
+# The top with the grade's tiles inside, at SS and FF, against the release's
+# constraints.
+ECO_FLAT_INPUTS := $(call level_netlist,$(GRADE_TILE)) $(call level_netlist,$(ECO_LEVEL)) \
+	$(foreach corner,SS FF,$(call level_spef,$(GRADE_TILE),$(corner)) $(call level_spef,$(ECO_LEVEL),$(corner))) \
 	constraints/omu.func.sdc constraints/omu.shift.sdc scripts/flat_design.tcl
 $(eval $(call content_stamp,$(ECO_CHECKS)/flat.sha256,$(ECO_FLAT_INPUTS) scripts/flat_timing.tcl))
 $(eval $(call content_stamp,$(ECO_CHECKS)/clock.sha256,$(ECO_FLAT_INPUTS) scripts/clock_tree.tcl))
@@ -78,13 +129,13 @@ $(eval $(call content_stamp,$(ECO_CHECKS)/clock.sha256,$(ECO_FLAT_INPUTS) script
 $(ECO_CHECKS)/flat.log: $(ECO_CHECKS)/flat.sha256
 	@mkdir -p $(ECO_CHECKS)/flat
 	$(call keep_log,failed=0; \
-	    $(foreach mode,func shift,$(foreach corner,SS FF,$(call flat_session,scripts/flat_timing.tcl,$(mode),$(corner),$(ECO_LEVEL)/flat/$(mode)_$(corner),$(ECO_LEVEL)))) \
+	    $(foreach mode,func shift,$(foreach corner,SS FF,$(call flat_session,scripts/flat_timing.tcl,$(mode),$(corner),$(ECO_LEVEL)/flat/$(mode)_$(corner),$(ECO_LEVEL),$(GRADE_TILE)))) \
 	    test $$failed -eq 0)
 
 $(ECO_CHECKS)/clock.log: $(ECO_CHECKS)/clock.sha256
 	@mkdir -p $(ECO_CHECKS)/clock
 	$(call keep_log,failed=0; \
-	    $(foreach corner,SS FF,$(call flat_session,scripts/clock_tree.tcl,func,$(corner),$(ECO_LEVEL)/clock/$(corner),$(ECO_LEVEL))) \
+	    $(foreach corner,SS FF,$(call flat_session,scripts/clock_tree.tcl,func,$(corner),$(ECO_LEVEL)/clock/$(corner),$(ECO_LEVEL),$(GRADE_TILE))) \
 	    test $$failed -eq 0)
 
 check-flat-timing-eco1: $(ECO_CHECKS)/flat.log
@@ -113,20 +164,24 @@ bench-4state-eco1: $(ECO_SIM_BUILD)/xreset.log
 	@echo "xreset (four-state): $$(grep -v '^- ' $< | tail -n 1)"
 
 # HOT SPOT
-# As the release's hot-spot run, on the ECO's layout and its own copy of the
-# configuration. The run is redone only when an input's content changes or
-# its last run failed.
-ECO_HOTSPOT_CONFIG := build/$(ECO_LEVEL)_hotspot.toml
+# As the grade's top: every tile copy at the power that the grade's tile drew
+# in the hot-spot window at 1.1 GHz, read from the tile's hot-spot report.
 ECO_HOTSPOT := build/signoff/$(ECO_LEVEL)-hotspot
-$(ECO_HOTSPOT_CONFIG): signoff/$(ECO_LEVEL).toml signoff/omu.common.toml signoff/omu.limits.toml scripts/hotspot_config.py
-	python3 scripts/hotspot_config.py $< west omu_tile=$(HOTSPOT_TILE_MW) > $@
+ECO_HOTSPOT_CONFIG := build/$(ECO_LEVEL)_hotspot.toml
+$(ECO_HOTSPOT_CONFIG): signoff/$(ECO_LEVEL).toml signoff/omu.common.toml signoff/omu.limits.toml \
+	scripts/hotspot_config.py $(GRADE_TILE_HOTSPOT).status
+	@grep -qx 0 $(GRADE_TILE_HOTSPOT).status || { rm -f $(GRADE_TILE_HOTSPOT).status; \
+	    echo "the tile's hot-spot run failed, see build/signoff_$(GRADE_TILE)-hotspot.log"; false; }
+	python3 scripts/hotspot_config.py $< west omu_tile=$(GRADE_TILE_HOTSPOT)/report.json > $@
+	@grep '^macro_mw' $@
 
-ECO_HOTSPOT_INPUTS := build/signoff/version.txt $(ECO_RTL) $(ECO_BENCH) $(filter-out %.rst,$(sort $(wildcard models/*))) \
-	$(ECO_HOTSPOT_CONFIG) designs/$(ECO_LEVEL).json $(wildcard constraints/omu.*.sdc) $(ECO_LAYOUT) \
-	$(ECO_BUILD)/omu.gds $(TILE_BUILD)/omu_tile.gds $(TILE_VIEWS)
+ECO_HOTSPOT_INPUTS := $(GRADE_SIGNOFF_COMMON) $(ECO_HOTSPOT_CONFIG) signoff/omu.common.toml signoff/omu.limits.toml \
+	designs/$(ECO_LEVEL).json $(wildcard constraints/omu.*.sdc) $(ECO_BUILD)/synth/synth.v $(ECO_LAYOUT) \
+	$(ECO_BUILD)/omu.gds $(GRADE_TILE_BUILD)/omu_tile.gds $(GRADE_TILE_VIEWS)
 $(eval $(call content_stamp,$(ECO_HOTSPOT).sha256,$(ECO_HOTSPOT_INPUTS)))
-$(ECO_HOTSPOT).status: $(ECO_HOTSPOT).sha256 build/signoff/omu_tile.status
-	signoff run -j $(HOTSPOT_CORES) --only power,ir --out $(ECO_HOTSPOT) $(ECO_HOTSPOT_CONFIG) \
+
+$(ECO_HOTSPOT).status: $(ECO_HOTSPOT).sha256 build/signoff/$(GRADE_TILE).status
+	$(TOP_SLOT) signoff run -j $(HOTSPOT_CORES) --only power,ir --out $(ECO_HOTSPOT) $(ECO_HOTSPOT_CONFIG) \
 	    > build/signoff_$(ECO_LEVEL)-hotspot.log 2>&1; echo $$? > $@
 	tail -n 3 build/signoff_$(ECO_LEVEL)-hotspot.log
 
@@ -134,13 +189,11 @@ hotspot-power-eco1: $(ECO_HOTSPOT).status
 	@grep -qx 0 $< || { rm -f $<; echo "hot-spot run failed, see build/signoff_$(ECO_LEVEL)-hotspot.log"; false; }
 
 # PICTURE
-# The 208 new cells (named eco1_*) in the north band around u_config, the
-# window that holds them all, beside the release's picture in doc/. The GUI
-# waits for input after an error in its script, so a time-out ends it.
 picture-eco1: doc/$(ECO_LEVEL).png
-doc/$(ECO_LEVEL).png: $(ECO_LAYOUT) $(TILE_BUILD)/views/omu_tile.lef scripts/eco_picture.tcl
-	DEF=$< AREA="110 160 380 185.49" HIGHLIGHT="eco1_*" WIDTH=1600 OUT=$@ QT_QPA_PLATFORM=offscreen timeout 600 \
-	    openroad -gui -no_splash scripts/eco_picture.tcl > $(ECO_BUILD)/picture.log 2>&1
+doc/$(ECO_LEVEL).png: $(ECO_LAYOUT) $(GRADE_TILE_VIEWS) scripts/layout_picture.tcl
+	@mkdir -p $(ECO_CHECKS)
+	LEVEL=omu TILE_VIEWS=$(GRADE_VIEWS_FOLDER) DEF=$< WIDTH=960 OUT=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit scripts/layout_picture.tcl > $(ECO_CHECKS)/picture.log 2>&1
 
 # IR MAPS
 # Beside the release's pictures in doc/, named after the level.
@@ -151,8 +204,7 @@ ir-maps-eco1:
 # HAND-OFF
 # The top's views of revision 1.1 in a folder of their own, named as the
 # release's, since the top module is still omu. The tile's views are the
-# release's. The abstract and the timing models are taken from the ECO's DEF,
-# which the view scripts read from the build folder that they are given.
+# grade's, and the top is written and read back with them.
 HANDOFF_ECO_BUILD := $(HANDOFF_SOURCE)/$(ECO_LEVEL)
 HANDOFF_ECO_LAYOUT := $(HANDOFF_ECO_BUILD)/final.def
 HANDOFF_ECO_HOTSPOT ?= $(HANDOFF_SIGNOFF)/$(ECO_LEVEL)-hotspot
@@ -161,7 +213,7 @@ HANDOFF_ECO_WORK := $(HANDOFF_WORK)/$(ECO_LEVEL)
 
 handoff-eco1: $(HANDOFF_ECO)/SHA256SUMS
 
-# make handoff writes and reads back both revisions' views.
+# make handoff writes and reads back every level's views.
 handoff: handoff-eco1
 
 # How the top's timing models moved from release 1.0 to revision 1.1, per
@@ -181,17 +233,18 @@ $(HANDOFF_ECO)/omu.gds: $(HANDOFF_ECO_BUILD)/omu.gds $(HANDOFF_WORK)/$(ECO_LEVEL
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_ECO)/omu.lef: $(HANDOFF_ECO_LAYOUT) $(HANDOFF_TILE_VIEWS)/omu_tile.lef flow/omu/views.tcl $(HANDOFF_WORK)/$(ECO_LEVEL).source
+$(HANDOFF_ECO)/omu.lef: $(HANDOFF_ECO_LAYOUT) $(HANDOFF_GRADE_VIEWS)/omu_tile.lef flow/omu/views.tcl $(HANDOFF_WORK)/$(ECO_LEVEL).source
 	@mkdir -p $(@D) $(HANDOFF_ECO_WORK)
-	VIEW_OUT=$(@D) TILE_VIEWS=$(HANDOFF_TILE_VIEWS) $(call layout,flow/omu/views.tcl,$(HANDOFF_ECO_BUILD),$(HANDOFF_ECO_WORK)/views.log)
+	LEVEL=$(ECO_LEVEL) VIEW_OUT=$(@D) TILE_VIEWS=$(HANDOFF_GRADE_VIEWS) \
+	    $(call layout,flow/omu/views.tcl,$(HANDOFF_ECO_BUILD),$(HANDOFF_ECO_WORK)/views.log)
 
-$(HANDOFF_ECO)/omu_%.lib: $(HANDOFF_ECO_LAYOUT) $(HANDOFF_TILE_VIEWS)/omu_tile_%.lib flow/omu/liberty.tcl constraints/omu.func.sdc $(HANDOFF_WORK)/$(ECO_LEVEL).source
+$(HANDOFF_ECO)/omu_%.lib: $(HANDOFF_ECO_LAYOUT) $(HANDOFF_GRADE_VIEWS)/omu_tile_%.lib flow/omu/liberty.tcl $(ECO_SDC) $(HANDOFF_WORK)/$(ECO_LEVEL).source
 	@mkdir -p $(@D) $(HANDOFF_ECO_WORK)
-	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) VIEW_OUT=$(@D) VIEW_WORK=$(HANDOFF_ECO_WORK) TILE_VIEWS=$(HANDOFF_TILE_VIEWS) \
-	    PARASITICS=$(HANDOFF_SIGNOFF)/$(ECO_LEVEL)/parasitics \
+	LEVEL=$(ECO_LEVEL) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) VIEW_OUT=$(@D) VIEW_WORK=$(HANDOFF_ECO_WORK) \
+	    TILE_VIEWS=$(HANDOFF_GRADE_VIEWS) PARASITICS=$(HANDOFF_SIGNOFF)/$(ECO_LEVEL)/parasitics \
 	    $(call layout,flow/omu/liberty.tcl,$(HANDOFF_ECO_BUILD),$(HANDOFF_ECO_WORK)/liberty_$*.log)
 
-$(eval $(call handoff_level,omu,$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO),$(ECO_LEVEL)))
+$(eval $(call handoff_level,omu,$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO),$(ECO_LEVEL),,$(HANDOFF_GRADE_VIEWS)))
 
 $(HANDOFF_ECO)/activity/omu.virus.tcl: $(HANDOFF_WORK)/$(ECO_LEVEL).source scripts/handoff_activity.py
 	$(HANDOFF_ACTIVITY) $(HANDOFF_SIGNOFF)/$(ECO_LEVEL) $(ECO_LAYOUT) $(HANDOFF_ECO_LAYOUT) $@
@@ -207,11 +260,9 @@ $(HANDOFF_ECO)/ir/omu_hotspot_VDD.png: $(HANDOFF_ECO_HOTSPOT)/report.json script
 	@mkdir -p $(@D)
 	python3 scripts/ir_map.py $(HANDOFF_ECO_HOTSPOT)/ir $(@D)/omu_hotspot
 
-HANDOFF_ECO_FILES := $(addprefix $(HANDOFF_ECO)/,omu.gds omu.lef omu.v omu.pg.v \
-	omu.func.sdc omu.shift.sdc $(foreach corner,$(HANDOFF_CORNERS),omu_$(corner).lib omu_$(corner).spef) \
-	activity/omu.virus.tcl activity/omu.hotspot.tcl ir/omu_virus_VDD.png ir/omu_hotspot_VDD.png)
+HANDOFF_ECO_FILES := $(call handoff_views,omu,$(HANDOFF_ECO))
 
-$(eval $(call handoff_readback,omu,$(HANDOFF_ECO),8,$(HANDOFF_TILE_FILES) $(HANDOFF_ECO_FILES),$(ECO_LEVEL)))
+$(eval $(call handoff_readback,omu,$(HANDOFF_ECO),8,$(HANDOFF_GRADE_TILE_FILES) $(HANDOFF_ECO_FILES),$(ECO_LEVEL),$(HANDOFF_GRADE_TILE)))
 
 .NOTINTERMEDIATE: $(HANDOFF_ECO_FILES) $(HANDOFF_WORK)/$(ECO_LEVEL).source $(HANDOFF_WORK)/$(ECO_LEVEL).readback \
 	$(foreach part,$(handoff_parts),$(HANDOFF_ECO_WORK)/readback_$(part).log)

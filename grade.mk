@@ -52,9 +52,9 @@ GRADE_TOP_SETUP := $(FLOW_LIB) $(LEVELS) flow/levels/$(GRADE_TOP).tcl flow/omu/s
 $(eval $(call content_stamp,$(GRADE_TOP_BUILD)/floorplan.sha256,$(GRADE_TOP_BUILD)/synth/synth.v $(GRADE_TOP_SETUP) flow/omu/floorplan.tcl flow/omu/pdn.tcl flow/omu/ports.tcl $(TOP_BUILD)/floorplan.def))
 $(eval $(call content_stamp,$(GRADE_TOP_BUILD)/place.sha256,$(GRADE_TOP_BUILD)/floorplan.odb $(GRADE_TOP_SETUP) flow/omu/place.tcl))
 $(eval $(call content_stamp,$(GRADE_TOP_BUILD)/cts.sha256,$(GRADE_TOP_BUILD)/place.odb $(GRADE_TOP_SETUP) flow/omu/cts.tcl))
-$(eval $(call content_stamp,$(GRADE_TOP_BUILD)/route.sha256,$(GRADE_TOP_BUILD)/cts.odb $(GRADE_TOP_SETUP) flow/omu/route.tcl))
-$(eval $(call content_stamp,$(GRADE_TOP_BUILD)/eco.sha256,$(GRADE_TOP_BUILD)/route.odb $(GRADE_TOP_SETUP) flow/omu/eco.tcl flow/omu/ports.tcl))
-$(eval $(call content_stamp,$(GRADE_TOP_BUILD)/close.sha256,$(GRADE_TOP_BUILD)/eco.odb $(GRADE_TOP_SETUP) flow/omu/close.tcl flow/omu/ports.tcl))
+$(eval $(call content_stamp,$(GRADE_TOP_BUILD)/route.sha256,$(GRADE_TOP_BUILD)/cts.odb $(GRADE_TOP_SETUP) flow/omu/route.tcl tools/nets.tcl tools/repair.tcl))
+$(eval $(call content_stamp,$(GRADE_TOP_BUILD)/eco.sha256,$(GRADE_TOP_BUILD)/route.odb $(GRADE_TOP_SETUP) flow/omu/eco.tcl flow/omu/ports.tcl tools/edits.tcl))
+$(eval $(call content_stamp,$(GRADE_TOP_BUILD)/close.sha256,$(GRADE_TOP_BUILD)/eco.odb $(GRADE_TOP_SETUP) flow/omu/close.tcl flow/omu/ports.tcl tools/edits.tcl))
 
 GRADE_TOP_ENV := LEVEL=$(GRADE_TOP) TILE_VIEWS=$(GRADE_TILE_BUILD)/views
 $(GRADE_TOP_BUILD)/%.odb: $(GRADE_TOP_BUILD)/%.sha256
@@ -79,21 +79,24 @@ $(GRADE_TOP_BUILD)/views/omu.lef: $(GRADE_TOP_BUILD)/final.def flow/omu/views.tc
 # SIGN-OFF
 # As the release's: the tile's run goes beside the top's layout, the top's
 # run follows it, the hot-spot runs go beside them, and the own checks come
-# after, three at a time. The release's top floorplan is built for the top's
-# frozen check, and with it the release's tile views, which that floorplan
-# reads.
+# after, three at a time. Revision 1.1's layout at 1.0 GHz and its run
+# (eco1.mk) go beside the grade's top, and its checks beside the grade's. The
+# release's top floorplan is built for the top's frozen check, and with it the
+# release's tile views, which that floorplan reads.
 .PHONY: signoff-1100 signoff-runs-1100
+SIGNOFF_1100_LEVELS := $(GRADE_TILE) $(GRADE_TOP) omu-eco1
 signoff-1100:
 	@mkdir -p build/signoff
-	@for level in $(GRADE_TILE) $(GRADE_TOP); do \
+	@for level in $(SIGNOFF_1100_LEVELS); do \
 	    grep -qx 0 build/signoff/$$level.status 2> /dev/null || rm -f build/signoff/$$level.status; \
 	done
-	-$(MAKE) -k -j 4 signoff-runs-1100 hotspot-power-1100; echo $$? > build/signoff.runs-1100
-	-$(MAKE) -k -j 3 $(GRADE_CHECK_TARGETS); echo $$? > build/signoff.checks-1100
-	cat build/signoff/$(GRADE_TILE).status build/signoff/$(GRADE_TOP).status build/signoff.runs-1100 build/signoff.checks-1100
-	! cat build/signoff/$(GRADE_TILE).status build/signoff/$(GRADE_TOP).status build/signoff.runs-1100 build/signoff.checks-1100 | grep -qv '^0$$'
+	-$(MAKE) -k -j 4 signoff-runs-1100 hotspot-power-1100 hotspot-power-eco1; echo $$? > build/signoff.runs-1100
+	-$(MAKE) -k -j 3 $(GRADE_CHECK_TARGETS) $(ECO_CHECK_TARGETS); echo $$? > build/signoff.checks-1100
+	cat $(foreach level,$(SIGNOFF_1100_LEVELS),build/signoff/$(level).status) build/signoff.runs-1100 build/signoff.checks-1100
+	! cat $(foreach level,$(SIGNOFF_1100_LEVELS),build/signoff/$(level).status) build/signoff.runs-1100 build/signoff.checks-1100 \
+	    | grep -qv '^0$$'
 
-signoff-runs-1100: build/signoff/$(GRADE_TILE).status build/signoff/$(GRADE_TOP).status
+signoff-runs-1100: $(foreach level,$(SIGNOFF_1100_LEVELS),build/signoff/$(level).status)
 
 GRADE_SIGNOFF_COMMON := build/signoff/version.txt $(ECO_RTL) $(ECO_BENCH) $(filter-out %.rst,$(sort $(wildcard models/*)))
 GRADE_SIGNOFF_TILE_INPUTS := $(GRADE_SIGNOFF_COMMON) signoff/$(GRADE_TILE).toml signoff/$(GRADE_TILE).limits.toml designs/$(GRADE_TILE).json \
@@ -112,7 +115,7 @@ build/signoff/$(GRADE_TILE).status: build/signoff/$(GRADE_TILE).sha256
 	tail -n 3 build/signoff_$(GRADE_TILE).log
 
 build/signoff/$(GRADE_TOP).status: build/signoff/$(GRADE_TOP).sha256 $(GRADE_TOP_BUILD)/views/omu.lef
-	signoff run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) signoff/$(GRADE_TOP).toml > build/signoff_$(GRADE_TOP).log 2>&1; echo $$? > $@
+	$(TOP_SLOT) signoff run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) signoff/$(GRADE_TOP).toml > build/signoff_$(GRADE_TOP).log 2>&1; echo $$? > $@
 	tail -n 3 build/signoff_$(GRADE_TOP).log
 
 

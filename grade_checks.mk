@@ -173,7 +173,7 @@ $(GRADE_TILE_HOTSPOT).status: $(GRADE_TILE_HOTSPOT).sha256
 # The top's configuration names the tile's sign-off report, which must exist
 # before the top's run reads it.
 $(GRADE_TOP_HOTSPOT).status: $(GRADE_TOP_HOTSPOT).sha256 build/signoff/$(GRADE_TILE).status
-	signoff run -j $(HOTSPOT_CORES) --only power,ir --out $(GRADE_TOP_HOTSPOT) $(GRADE_TOP_HOTSPOT_CONFIG) \
+	$(TOP_SLOT) signoff run -j $(HOTSPOT_CORES) --only power,ir --out $(GRADE_TOP_HOTSPOT) $(GRADE_TOP_HOTSPOT_CONFIG) \
 	    > build/signoff_$(GRADE_TOP)-hotspot.log 2>&1; echo $$? > $@
 	tail -n 3 build/signoff_$(GRADE_TOP)-hotspot.log
 

@@ -2,11 +2,11 @@ Building
 ========
 
 The flow builds the tile ``omu_tile`` first, then the top ``omu`` around its
-views, then revision 1.1's ECO on the top's final layout. The 1.1 GHz grade
-(``omu_tile_1100``, ``omu_1100``) runs the same stage scripts on revision
-1.1's RTL (``grade.mk``). ``build/`` holds
-everything that is built, and it may be a link to a larger disk. The tools
-are listed in the README and in ``tools/README.rst``.
+views. Revision 1.1 (``omu-eco1``, ``eco1.mk``) and the 1.1 GHz grade
+(``omu_tile_1100``, ``omu_1100``, ``grade.mk``) run the same stage scripts on
+revision 1.1's patched RTL, and both tops hold the grade's tile. ``build/``
+holds everything that is built, and it may be a link to a larger disk. The
+tools are listed in the README and in ``tools/README.rst``.
 
 Commands
 --------
@@ -32,16 +32,19 @@ Commands
    * - ``make hotspot-power``, ``make tile-hotspot-power``
      - each level's power and IR alone on the bench's hot-spot window
    * - ``make signoff``
-     - ``make signoff-release`` and then ``make signoff-1100``; each of the
-       two can also run alone, from a clean checkout of its own
+     - what both of the next two read first, then ``make signoff-release``
+       and ``make signoff-1100`` side by side; each of the two can also run
+       alone, from a clean checkout of its own. At most ``TOP_SLOTS`` (3)
+       runs of a whole top, hot-spot runs and flat timing sessions
+       included, go at once
    * - ``make signoff-release``
-     - release 1.0's levels and revision 1.1's ECO from a clean checkout to
-       GDS, the sign-off command on each of the three, their hot-spot runs
-       and the project's own checks on the tile and both top layouts
+     - release 1.0's levels from a clean checkout to GDS, the sign-off
+       command on both, their hot-spot runs and the project's own checks
    * - ``make signoff-1100``
      - the 1.1 GHz grade: both levels to GDS, release 1.0's top floorplan
-       for the frozen check, the sign-off command on both levels, their
-       hot-spot runs and their own checks
+       for the frozen check, the sign-off command on both levels and on
+       revision 1.1 at 1.0 GHz (``omu-eco1``), their hot-spot runs and their
+       own checks
    * - ``make grade``, ``make checks-1100``
      - the grade's tile and top to GDS and views; the grade's own checks
        and hot-spot runs
@@ -50,32 +53,38 @@ Commands
        levels of the grade, read back (``make handoff-1100`` for the
        grade's alone)
    * - ``make eco1``, ``make eco1-checks``
-     - revision 1.1's ECO on release 1.0's top; its own checks
+     - revision 1.1's top to GDS and views; its own checks and hot-spot run
    * - ``make model``
      - the two protocol models (outside CI)
 
 Release 1.0 and revision 1.1
 ----------------------------
 
-``make signoff`` builds and signs off both: the tile, release 1.0's top, then
-revision 1.1's ECO on that top. Revision 1.1 is a patch under ``eco/`` to
-copies of ``rtl/`` and ``tb/`` in the build folder, because the release's RTL
-is frozen, and it reaches the layout as a functional ECO on release 1.0's
-final top (``flow/omu/eco1.tcl``). Its sign-off configuration is
-``signoff/omu-eco1.toml``. The steps of revision 1.1 alone:
+Release 1.0 is built from ``rtl/``, which is frozen. Revision 1.1 is two
+patches under ``eco/`` to copies of ``rtl/`` and ``tb/`` in ``build/eco1``:
+``revision-1.1.patch`` adds ``CALL_COUNT``, and ``repairs.patch`` mends the
+core reset of a short pulse, the pick of finished rays and the followers of
+the port slices, with the bench's runs for each. The patched tile is laid
+out once, at the grade's 909 ps, and serves both. Revision 1.1's top is
+synthesized and laid out at 1.0 GHz with release 1.0's constraints and
+limits, and the flow settings of ``flow/levels/omu-eco1.tcl``. Its sign-off
+configuration is ``signoff/omu-eco1.toml``. The steps of revision 1.1 alone:
 
-* ``make eco1`` applies the patch into ``build/eco1``, synthesizes the
-  patched RTL (for equivalence) and the patch module, and runs the ECO stage
-  on release 1.0's final DEF into ``build/omu-eco1/final.def`` and its GDS.
-* ``make build/signoff/omu-eco1.status`` runs its sign-off, after release
-  1.0's.
-* ``make eco1-checks`` runs its own checks and hot-spot run, and ``make
+* ``make eco1`` applies the patches, lays out the grade's tile and then
+  revision 1.1's top into ``build/omu-eco1``.
+* ``make build/signoff/omu-eco1.status`` runs its sign-off, after the
+  grade's tile run.
+* ``make eco1-checks`` runs its own checks and its hot-spot run, in which
+  each tile copy draws the grade's tile power at 1.1 GHz, and ``make
   ir-maps-eco1`` draws its IR maps into ``doc/``.
 * ``make handoff-eco1`` writes its top views in ``build/handoff/omu-eco1``,
-  beside release 1.0's in ``build/handoff/omu``, which stay as they are, and
-  compares its timing models with the release's. ``make handoff`` runs it
-  too.
-* ``make picture-eco1`` draws the new cells into ``doc/omu-eco1.png``.
+  beside release 1.0's in ``build/handoff/omu``, and compares its timing
+  models with the release's. ``make handoff`` runs it too.
+
+Revision 1.1 was first made as a functional ECO on release 1.0's final top.
+Its stage (``flow/omu/eco1.tcl``, ``flow/omu/eco1_edits.py``,
+``eco/omu_config_patch.sv`` and ``.sdc``) stays in the tree outside the
+build, and runs with ``make eco1`` at commit 4c3a921.
 
 Hand-off views
 --------------
@@ -97,9 +106,9 @@ the fast model keeps its own delays. In the release build the tile's
 clock-to-output arcs start at 198.6 ps at FF and 347.4 ps at SS
 (``runs/release-1.0.rst``). Each view is read back by the tool that will use
 it. ``make handoff`` also writes revision 1.1's top views alike into
-``build/handoff/omu-eco1``, from its ECO layout and sign-off run, and leaves
-release 1.0's as they are. ``doc/integration.rst`` gives the pin map, power,
-clock, resets, test, port budgets and corners for the chip team.
+``build/handoff/omu-eco1``, from its own layout and sign-off run, with the
+grade's tile views beside them. ``doc/integration.rst`` gives the pin map,
+power, clock, resets, test, port budgets and corners for the chip team.
 
 Pictures and records
 --------------------

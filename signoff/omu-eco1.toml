@@ -2,11 +2,11 @@ include = ["signoff/omu.limits.toml", "signoff/omu.common.toml"]
 name = "omu-eco1"
 design = "designs/omu-eco1.json"
 
-# Revision 1.1: release 1.0's top with the CALL_COUNT change made as an ECO
-# on its final layout (flow/omu/eco1.tcl). Synthesis of the patched RTL gives
-# the netlist that equivalence compares against.
+# Revision 1.1 at 1.0 GHz: its own top, laid out from the patched RTL with
+# the release's constraints, around the 1.1 GHz grade's tiles. The tile's run
+# is the grade's, so each tile copy adds the power that it drew at 1.1 GHz.
 [vars]
-tile = "omu_tile"
+tile = "omu_tile_1100"
 constraints = "omu"
 
 [files]
@@ -14,30 +14,9 @@ synth = "build/omu-eco1/synth/synth.v"
 def = "build/omu-eco1/final.def"
 gds = "build/omu-eco1/omu.gds"
 
-# FROZEN LAYOUT
-# Fill and decap are not counted: they give their sites to the new cells and
-# come back around them.
+# DROP-IN
+# Revision 1.1 takes release 1.0's place in the core, so its ports, pin
+# shapes, pin order and outline must equal the release's top.
 [frozen]
-start = "build/omu/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-
-# ECO TARGETS
-# The patch netlist holds 206 cells, 34 of them flops, and the repair of the
-# changed nets adds two hold buffers. The route needs the new cells' 209 nets
-# (207 from the patch, two from the hold buffers) and the 65 old nets that
-# gain or lose a pin (build/omu-eco1/eco1.log).
-[[goal]]
-figure = "cells_added"
-max = 208
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 274
+start = "build/omu/floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
