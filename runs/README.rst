@@ -484,3 +484,33 @@ blocks break, and area the placed cell area with the utilisation.
      - 0, 0; 42 after grade 14's close
      - as tile 8 and top 8; grade 14 with 4,779 hold buffers
      - ``repairs.rst``
+   * - grade 15
+     - ``omu_1100`` with the repairs, working build at 91da77b
+     - closing route, 51 violations left in the north band's centre
+     - +3.7 after the close (flow's estimate)
+     - 0
+     - +10.0 (flow's estimate)
+     - 8,045 tracks over 115% at global route
+     - 51 after the close
+     - 4,922 hold buffers at global route
+     - ``repairs.rst``
+   * - eco1 top 1
+     - ``omu-eco1``, own top at 1.0 GHz, working build
+     - closing route, stopped with 37,017 violations
+     - -1.6 at global route (flow's estimate)
+     - not recorded
+     - not recorded
+     - 46,025 tracks over 115% at global route
+     - 1,225 after the route
+     - 5,474 hold buffers at global route
+     - ``repairs.rst``
+   * - eco1 top 2
+     - ``omu-eco1``, own top at 1.0 GHz, working build at 91da77b
+     - tap trim and GDS; no sign-off run
+     - -23.0 after the close (flow's estimate)
+     - -179.4
+     - +5.3 (flow's estimate)
+     - 11,056 tracks over 115% at global route
+     - 0 after the close
+     - 5,320 hold buffers at global route
+     - ``repairs.rst``

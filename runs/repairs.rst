@@ -5,10 +5,13 @@ Three faults of the function, one of the flow and one of the sign-off
 configuration were worked on together. The close stage and the power window
 are mended in the build, and release 1.0 is signed off again with the new
 window (tile run 11, top run 11). The three faults of the function are
-mended in RTL, with a bench run for each, in ``eco/repairs.patch``. Laid out
-as the 1.1 GHz grade, whose layout was to serve revision 1.1 at 1.0 GHz as
-well, the repaired top ended its closing route with violations, so the
-patch was taken out of the build again (b3707c7) and no layout has it.
+mended in RTL, with a bench run for each, in ``eco/repairs.patch``, which
+the build now applies (41aa047). The patched tile is laid out once, as the
+1.1 GHz grade's tile, and both repaired tops hold it: revision 1.1's own top
+at 1.0 GHz (``omu-eco1``) and the grade's top at 909 ps (``omu_1100``). In
+the working build neither repaired top signs off yet. Revision 1.1's top
+routes clean and misses setup by 23.0 ps, and the grade's top meets timing
+and ends its closing route with 51 violations.
 
 Faults and mends
 ----------------
@@ -166,24 +169,163 @@ b4aaf20); at b4aaf20 the grade's route was killed by hand by mistake.
   at their 60-minute limit while compiling the repaired bench. The grade's
   part of the run was then stopped, and release 1.0's part went on.
 
+Bench compile time
+------------------
+
+The simulator copies every task into each of its call sites and compiles
+the case that picks the run as one C++ function. Each new run was called
+twice, at the end of its host run and in its own case item, with three to
+six literal calls of its helper inside. In 887eb8f each new run is called
+once, after the case, and repeats its cases from a table in a loop. Wall
+clock with four jobs, on a machine shared with layout runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - lines of the function
+     - largest file
+     - compile at -Os
+     - compile at -O2
+   * - revision 1.1
+     - 97,221
+     - 6.9 MB
+     - 892 s
+     - 1,230 s
+   * - repairs as in b80f6f9
+     - 165,849
+     - 11.8 MB
+     - 4,183 s
+     - stopped after 4,500 s
+   * - repairs as in 887eb8f
+     - 97,245
+     - 6.9 MB
+     - 995 s
+     - 1,264 s
+
+Every log of 32 runs (the 15 runs at 1.0 and 0.909 ns, and ``core_reset``
+with seed 2) matches the previous bench line for line, and each new run
+alone still fails on revision 1.1's RTL. A build with coverage was written
+but not compiled (8.2 MB against 8.16 MB for revision 1.1). With the
+simulator's function splitting turned off the function would be 8.5% longer
+than revision 1.1's.
+
+The repaired tops in the working build
+--------------------------------------
+
+Revision 1.1 now has a top of its own, synthesized at 1.0 GHz (35,802 cells,
+13 ps to spare by synthesis's estimate) and laid out with the release's
+constraints around the grade's tiles. Every figure below is the flow's own
+estimate at SS, from the working build at the commits named. No sign-off
+run was made on these layouts.
+
+Repair at global route ends by sizing every cell of the design together.
+On the repaired tops that step changed 14,053 cells (grade) and 20,332
+(revision 1.1), most on paths that already met. The router's estimate then
+asked for over 115% of the tracks on 11,773 and 46,025 tracks, and the last
+hold repair put in 4,779 and 5,474 hold buffers. With that step limited to
+the cells of failing paths (``few_cells``, 91da77b) it changed 241 and 375
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - repair at global route
+     - setup after it
+     - tracks over 115%
+     - route
+     - ECO stage
+     - close stage
+   * - grade, 909 ps
+     - every cell (grade 14)
+     - -10.8
+     - 11,773
+     - 101 violations
+     - +6.3 ps
+     - 42 violations, +5.9 ps
+   * - grade, 909 ps
+     - failing paths (grade 15)
+     - -47.2
+     - 8,045
+     - 124 violations
+     - +4.7 ps, hold +10.0 ps
+     - 51 violations, +3.7 ps
+   * - revision 1.1, 1.0 GHz
+     - every cell (eco1 top 1)
+     - -1.6
+     - 46,025
+     - 1,225 violations
+     - 1,180 violations
+     - stopped with 37,017
+   * - revision 1.1, 1.0 GHz
+     - failing paths (eco1 top 2)
+     - -13.9
+     - 11,056
+     - 52 violations
+     - 19 violations, -19.9 ps
+     - no violation, -23.0 ps, hold +5.3 ps
+
+Eco1 run 6's close stage removed and routed two nets once and ended with
+``close: no violation left``. Its worst ends after the close are in the
+north band::
+
+    u_fill_return.valid_q[7]$_SDFF_PP0_/D                 -23.00 (VIOLATED)
+    u_final_merge.g_side[0].g_lane[1].u_call_queue.in_ready$_DFF_P_/D  -19.11 (VIOLATED)
+    g_column[5].u_port_slice.request_q$_DFF_P_/D          -15.27 (VIOLATED)
+
+Every remaining routing violation of both tops lies in one window of the
+north band's centre, above the channel between ``u_tile3`` and ``u_tile4``
+(x 370 to 395 um, y 150 um to the edge), as in grade runs 1 and 14. In eco1
+run 6 that window held 2,919 cells, 993 of them hold buffers, and 542 of
+those delay the fill data inputs into ``u_fill_return.data_q``. The fill
+ports' budgets count from the mean clock arrival, and those registers are
+clocked behind a clock gate, later than the mean.
+
+These trials were judged at global route or after the route, and left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - on
+     - result
+   * - placement density 0.5 instead of 0.7
+     - grade 14's floorplan
+     - setup -103.0 ps at global route, 5,760 hold buffers, 15,938 tracks
+       over 115%
+   * - two sites of padding on every hold buffer
+     - grade 14's tree
+     - setup -8.1 ps, hold +4.3 ps, 16,746 tracks over 115% and 20 gcell
+       edges short
+   * - routing capacity cut to 0.4 on M2 to M4 over the window
+     - grade 14's tree
+     - hot spot unchanged (134% near 379.6, 160.7 um), setup -21.5 ps
+   * - soft placement blockage over the channel's north mouth
+     - eco1 top 2's floorplan
+     - hot spot moved to the south mouth (138% near 379.6, 37.6 um), 19,344
+       tracks over 115%, setup -73.7 ps
+   * - six sites of padding on the fill data registers
+     - eco1 top 2's floorplan
+     - route left 2 violations, but setup -75.4 ps after it (port slices);
+       stopped before its ECO stage ended
+
 What is open
 ------------
 
-* The repaired layout routes with violations in the north band's centre,
-  where hold repair now puts 4,779 buffers. The next attempt is to find why
-  339 endpoints need hold repair at the top against 195 in release 1.0's
-  top, and to spread or cut those buffers, judged at global route, before
-  another detailed route. The flow for it is in 30bf31c to ceab911.
-* The repaired bench's main unit grew to 12 MB and compiles for over half an
-  hour on one core. Sign-off's bench and coverage checks of the grade's
-  tile stopped at their 60-minute limit while compiling it beside the rest
-  of the run, and CI's function check of revision 1.1 would take as long.
-  The three new runs should move out of the main unit before the patch
-  returns to the build.
-* The three bench runs passed in the simulator by hand (34 runs at 1.0 and
-  0.909 ns, all passing) and failed alone on revision 1.1's RTL. They have
-  not run in a sign-off bench check, and the mutants and coverage of the
-  repaired RTL were not measured.
+* Neither repaired top signs off. Revision 1.1's top at 1.0 GHz routes clean
+  and misses setup by 23.0 ps on north band ends (fill return, final
+  merge) and port slices. The grade's top meets timing and leaves 51 routing
+  violations in the window above. The next attempt is to cut the hold
+  buffers of the fill data inputs at their cause, the late clock of the
+  fill data registers against the mean arrival that the fill budgets count
+  from, and to close eco1 top 2's last 23 ps by the routed ECO.
+* So ``make signoff`` at 41aa047 is expected to end with failures at
+  ``omu-eco1`` and ``omu_1100``. It was not run from a clean checkout. The
+  handed-off views of revision 1.1 and of the grade are still those of
+  4c3a921, which have the three faults.
+* The three bench runs have not run in a sign-off bench check, and the
+  mutants and coverage of the repaired RTL were not measured.
 * Revision 1.1's and the grade's levels are not yet signed off with the
   power window; their record checks of the power figure are in
   ``signoff/pending``. ``make handoff`` was not run again, so the handed-off
