@@ -79,3 +79,14 @@ own checks and sign-off runs of the clean run at ceab911, ``.ci/run`` ended
 with ``CI PASS`` in 1,342 s, ``function-eco1`` last. At ceab911, with the
 repaired bench in the build, CI's ``function-eco1`` was still compiling the
 bench's main unit after 34 minutes, and that run was stopped.
+
+Repairs in the build, 41aa047
+-----------------------------
+
+From a clean clone of 41aa047 with an empty ``HOME``, alone on the machine,
+``.ci/run`` ended with ``CI PASS`` in 1,173 s, ``function-eco1`` last. That step ran the sign-off's design,
+bench and coverage checks on the repaired RTL and bench: all twelve runs
+passed, with ``short_reset``, ``starved_result`` and ``odd_ports`` at the
+ends of ``core_reset``, ``backpressure`` and ``hotspot`` (``odd_ports,
+tile 0 from ports 0 1 2: 2.000 records a cycle over 300 cycles``), and the
+coverage bars were met.

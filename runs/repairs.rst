@@ -324,8 +324,9 @@ What is open
   ``omu-eco1`` and ``omu_1100``. It was not run from a clean checkout. The
   handed-off views of revision 1.1 and of the grade are still those of
   4c3a921, which have the three faults.
-* The three bench runs have not run in a sign-off bench check, and the
-  mutants and coverage of the repaired RTL were not measured.
+* The three bench runs passed in the sign-off's bench check, and the
+  repaired RTL met its coverage bars, in CI at 41aa047 (``runs/ci.rst``).
+  Its mutants were not measured.
 * Revision 1.1's and the grade's levels are not yet signed off with the
   power window; their record checks of the power figure are in
   ``signoff/pending``. ``make handoff`` was not run again, so the handed-off
