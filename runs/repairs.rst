@@ -224,7 +224,7 @@ On the repaired tops that step changed 14,053 cells (grade) and 20,332
 (revision 1.1), most on paths that already met. The router's estimate then
 asked for over 115% of the tracks on 11,773 and 46,025 tracks, and the last
 hold repair put in 4,779 and 5,474 hold buffers. With that step limited to
-the cells of failing paths (``few_cells``, 91da77b) it changed 241 and 375
+the cells of failing paths (``failing_paths_only``, 91da77b) it changed 241 and 375
 cells.
 
 .. list-table::

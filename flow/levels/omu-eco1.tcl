@@ -8,7 +8,7 @@ dict set settings constraints omu
 # 20,332 cells changed, the south band's centre asked for 46,025 tracks over
 # 115%, and the detailed route ended with 1,225 violations.
 dict set settings hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-dict set settings few_cells 1
+dict set settings failing_paths_only 1
 
 # PINS
 # Release 1.0's top pins, shape for shape.

@@ -8,7 +8,7 @@ dict set settings hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_
 # Repair at global route sizes only the cells of failing paths. Sized all
 # together, 14,053 cells of the repaired top changed, and the detailed route
 # ended with 101 violations in the north band's centre.
-dict set settings few_cells 1
+dict set settings failing_paths_only 1
 
 # USEFUL SKEW
 # The port slices' allocation registers, whose hit inputs are the top's

@@ -33,7 +33,7 @@ foreach nets $levels {
 # GLOBAL ROUTE AND REPAIR
 global_route -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
-repair_setup [level_setting setup_margin 0] [level_setting few_cells 0]
+repair_setup [level_setting setup_margin 0] [level_setting failing_paths_only 0]
 hold_repair 10
 detailed_placement
 global_route -start_incremental
