@@ -52,8 +52,8 @@ chip team sees these changes:
      - revision 1.1
    * - ``CALL_COUNT`` (0x034)
      - not listed: an access ends with ``apb_pslverr`` and reads 0
-     - RW, reset 0, the shader calls accepted at ``call_*``, wrapping; any
-       write clears it (``doc/interface.rst``)
+     - RW, reset 0, calls and cancel records accepted at ``call_*``,
+       wrapping; any write clears it (``doc/interface.rst``)
    * - ``ID`` (0x030)
      - 0x4F4D0100
      - 0x4F4D0101
