@@ -30,7 +30,21 @@ dict set settings routed_setup_passes 2
 dict set settings slew_rounds 4
 dict set settings slew_floor 270.0
 
+# Hold cells on paths that end under the setup margin step down while 5 ps
+# of hold stays through them, as on revision 1.1's top.
+dict set settings hold_trim_keep 5
+
 # PINS
 # Release 1.0's top pins, shape for shape, so that the grade drops into the
 # release's place in the core.
 dict set settings pins_from build/omu/floorplan.def
+
+# HOISTED GATES
+# The fill return's data registers were clocked some 37 ps at SS after the
+# port budgets' mean behind their gate, and 518 hold buffers stood in front
+# of them, in the north band's centre. The fill inputs may change at the
+# mean, and their hold (8 ps of uncertainty, 6 ps of the flop's hold and the
+# tree stage's 10 ps margin, against 13 ps of input buffer at FF) is met
+# without delay cells once the registers are clocked some 25 ps at SS before
+# the mean.
+dict set settings hoisted_gates {u_fill_return.u_beat_gate.u_icg -25}

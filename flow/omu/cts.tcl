@@ -393,6 +393,84 @@ foreach key [lsort $keys] {
 close $channel
 puts [exec cat $build/clock_taps.txt]
 
+# HOISTED GATES
+# Port budgets count from the mean clock arrival, midway between early and
+# late, so a port's hold check sees a register's late arrival against that
+# mean. The tree builder hangs each clock gate below a leaf of its band tree,
+# and the gate's registers come out at their band's mean late arrival, some
+# 35 ps at SS after the port budgets' mean, and inputs into them need delay
+# cells. A level may name gates, each with an offset from the port budgets'
+# mean, whose clock pin moves up their band tree, one driver at a time, while
+# that brings the mean late arrival of their registers nearer to the mean
+# plus the offset, through the band's delay chain up to the band root's
+# output.
+set hoisted [level_setting hoisted_gates {}]
+if {[llength $hoisted]} {
+    set ::clock_tree_built 1
+    set budget_mean [mean_clock_arrival clk SS]
+    set ::clock_tree_built 0
+    puts [format "clock: port budgets' mean arrival %.1f ps at SS" $budget_mean]
+    set band_of {}
+    foreach key $keys {
+        foreach pin $flops($key) {
+            dict set band_of [lindex [split $pin /] 0] $key
+        }
+    }
+    set channel [open $build/hoisted_gates.txt w]
+    foreach {pattern offset} $hoisted {
+        set found [get_cells -quiet $pattern]
+        if {[llength $found] == 0} {
+            error "clock: no clock gate matches $pattern"
+        }
+        foreach cell $found {
+            set inst [$block findInst [get_full_name $cell]]
+            set gclk [$inst findITerm GCLK]
+            set clk [$inst findITerm CLK]
+            if {$gclk eq "NULL" || $clk eq "NULL" || [$gclk getNet] eq "NULL"} {
+                error "clock: [$inst getName] is no clock gate with a gated net"
+            }
+            set pins [band_flops [$gclk getNet]]
+            if {[llength $pins] == 0} {
+                error "clock: [$inst getName] clocks no register"
+            }
+            set key [dict get $band_of [lindex [split [lindex $pins 0] /] 0]]
+            set top_net [[$band_root($key) findITerm Y] getNet]
+            set start [expr {[mean_arrival $pins] - $budget_mean - $offset}]
+            set error $start
+            set moves 0
+            while {[$clk getNet] ne $top_net} {
+                set net [$clk getNet]
+                set driver {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+                    break
+                }
+                set parent [[$driver findITerm A] getNet]
+                $clk disconnect
+                $clk connect $parent
+                estimate_parasitics -placement
+                set moved [expr {[mean_arrival $pins] - $budget_mean - $offset}]
+                if {abs($moved) >= abs($error)} {
+                    $clk disconnect
+                    $clk connect $net
+                    estimate_parasitics -placement
+                    break
+                }
+                set error $moved
+                incr moves
+            }
+            puts $channel [format "gate %s band %s: %d registers, %d drivers up, mean %+.1f ps from its goal before, %+.1f ps after" \
+                [$inst getName] $key [llength $pins] $moves $start $error]
+        }
+    }
+    close $channel
+    puts [exec cat $build/hoisted_gates.txt]
+}
+
 # USEFUL SKEW
 # A level may clock some registers later than their leaf, through one buffer
 # ahead of their clock pins on each leaf net, where their input paths need
