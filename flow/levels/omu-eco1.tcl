@@ -14,25 +14,23 @@ dict set settings failing_paths_only 1
 # Release 1.0's top pins, shape for shape.
 dict set settings pins_from build/omu/floorplan.def
 
-# HOISTED GATES
-# The fill return's data registers were clocked 36.6 ps at SS after the
-# port budgets' mean behind their gate, and 518 hold buffers stood in front
-# of them, in the north band's centre. The fill inputs may change at the
-# mean, and their hold (8 ps of uncertainty, 6 ps of the flop's hold and the
-# tree stage's 10 ps margin, against 13 ps of input buffer at FF) is met
-# without delay cells once the registers are clocked some 25 ps at SS before
-# the mean. Two drivers up the band tree, 43 ps before it, 84 remain.
-dict set settings hoisted_gates {u_fill_return.u_beat_gate.u_icg -25}
-
 # ECO ON THE ROUTED DATABASE
 # Setup repair on the extracted wires, as on the grade's top: the route of
 # revision 1.1's top ends some 20 ps short of setup, which the release's ECO
-# does not repair.
-dict set settings routed_setup_margin 5
+# does not repair. Sign-off read the worst end 4.7 ps below the flow's
+# estimate, and the slew and close steps after the repair took up to 4 ps,
+# so the repair aims 10 ps past zero. The slew step runs four rounds from
+# 270 ps, as on the grade's top, since after two rounds a buffer of the
+# second round read 2.9 ns of slew at sign-off, behind a wire that the router
+# took through the north band.
+dict set settings routed_setup_margin 10
 dict set settings routed_setup_passes 2
+dict set settings slew_rounds 4
+dict set settings slew_floor 270.0
 
 # Hold cells on paths that end under the setup margin step down while 5 ps
-# of hold stays through them. On the first layout of this top (without the
-# hoisted gate) that took the close stage's -2.3 ps to +0.9 ps, with hold at
-# +5.1 ps and the route clean.
+# of hold stays through them. After the close stage of this top's layout,
+# that took setup from -2.3 ps to +0.9 ps, with hold at +5.1 ps and the route
+# clean; the worst end, u_fill_return.valid_q[7], had three HB3 cells and
+# 47 ps of hold at FF.
 dict set settings hold_trim_keep 5

@@ -40,11 +40,9 @@ dict set settings hold_trim_keep 5
 dict set settings pins_from build/omu/floorplan.def
 
 # HOISTED GATES
-# The fill return's data registers were clocked some 37 ps at SS after the
-# port budgets' mean behind their gate, and 518 hold buffers stood in front
-# of them, in the north band's centre. The fill inputs may change at the
-# mean, and their hold (8 ps of uncertainty, 6 ps of the flop's hold and the
-# tree stage's 10 ps margin, against 13 ps of input buffer at FF) is met
-# without delay cells once the registers are clocked some 25 ps at SS before
-# the mean.
-dict set settings hoisted_gates {u_fill_return.u_beat_gate.u_icg -25}
+# The fill return's data registers sit at the port budgets' mean, and the
+# fill inputs may change at the mean, so each of their 256 data inputs took
+# about two hold cells (518 in all), in the north band's centre, where every
+# routing violation of this top lay. Their gate is hung 35 ps at SS before
+# the mean, inside the clock check's 45.5 ps.
+dict set settings hoisted_gates {u_fill_return.u_beat_gate.u_icg -42}

@@ -395,28 +395,33 @@ puts [exec cat $build/clock_taps.txt]
 
 # HOISTED GATES
 # Port budgets count from the mean clock arrival, midway between early and
-# late, so a port's hold check sees a register's late arrival against that
-# mean. The tree builder hangs each clock gate below a leaf of its band tree,
-# and the gate's registers come out at their band's mean late arrival, some
-# 35 ps at SS after the port budgets' mean, and inputs into them need delay
-# cells. A level may name gates, each with an offset from the port budgets'
-# mean, whose clock pin moves up their band tree, one driver at a time, while
-# that brings the mean late arrival of their registers nearer to the mean
-# plus the offset, through the band's delay chain up to the band root's
-# output.
+# late, and a port's hold check sets a register's late arrival against it.
+# The tree builder hangs each clock gate below a leaf of its band tree, so
+# the gate's registers sit near the mean, and inputs whose budgets allow no
+# hold time need delay cells in front of them. A level may name gates, each
+# with an offset from the mean, whose clock pin is hung from the net of its
+# band tree, up to the band root's output, and through at most one buffer of
+# the sizes below, that brings the midway arrival of their registers at SS
+# nearest to the mean plus the offset. Every cell and net is derated by 5%
+# either way, so the midway arrival is the late one times 0.95/1.05 + 1,
+# halved. The sign-off's clock check holds registers on port paths within 5%
+# of the period of the mean.
 set hoisted [level_setting hoisted_gates {}]
 if {[llength $hoisted]} {
     set ::clock_tree_built 1
     set budget_mean [mean_clock_arrival clk SS]
     set ::clock_tree_built 0
     puts [format "clock: port budgets' mean arrival %.1f ps at SS" $budget_mean]
+    set midway [expr {(1.0 + 0.95 / 1.05) / 2.0}]
     set band_of {}
     foreach key $keys {
         foreach pin $flops($key) {
             dict set band_of [lindex [split $pin /] 0] $key
         }
     }
+    set hoist_sizes {{} BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
     set channel [open $build/hoisted_gates.txt w]
+    set index 0
     foreach {pattern offset} $hoisted {
         set found [get_cells -quiet $pattern]
         if {[llength $found] == 0} {
@@ -435,13 +440,12 @@ if {[llength $hoisted]} {
             }
             set key [dict get $band_of [lindex [split [lindex $pins 0] /] 0]]
             set top_net [[$band_root($key) findITerm Y] getNet]
-            set start [expr {[mean_arrival $pins] - $budget_mean - $offset}]
-            set error $start
-            set moves 0
-            while {[$clk getNet] ne $top_net} {
-                set net [$clk getNet]
+            set goal [expr {$budget_mean + $offset}]
+            # The nets from the gate's own up to the band root's output.
+            set nets [list [$clk getNet]]
+            while {[lindex $nets end] ne $top_net} {
                 set driver {}
-                foreach iterm [$net getITerms] {
+                foreach iterm [[lindex $nets end] getITerms] {
                     if {[$iterm isOutputSignal]} {
                         set driver [$iterm getInst]
                     }
@@ -449,26 +453,59 @@ if {[llength $hoisted]} {
                 if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
                     break
                 }
-                set parent [[$driver findITerm A] getNet]
-                $clk disconnect
-                $clk connect $parent
-                estimate_parasitics -placement
-                set moved [expr {[mean_arrival $pins] - $budget_mean - $offset}]
-                if {abs($moved) >= abs($error)} {
-                    $clk disconnect
-                    $clk connect $net
-                    estimate_parasitics -placement
-                    break
-                }
-                set error $moved
-                incr moves
+                lappend nets [[$driver findITerm A] getNet]
             }
-            puts $channel [format "gate %s band %s: %d registers, %d drivers up, mean %+.1f ps from its goal before, %+.1f ps after" \
-                [$inst getName] $key [llength $pins] $moves $start $error]
+            set start [expr {[mean_arrival $pins] * $midway - $goal}]
+            set best {}
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] clk_hoist_$index]
+            lassign [$inst getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set hoist_net [odb::dbNet_create $block clk_hoist_$index]
+            $hoist_net setSigType CLOCK
+            [$buffer findITerm Y] connect $hoist_net
+            foreach net $nets {
+                foreach size $hoist_sizes {
+                    $clk disconnect
+                    [$buffer findITerm A] disconnect
+                    if {$size eq ""} {
+                        $clk connect $net
+                    } else {
+                        $buffer swapMaster [[ord::get_db] findMaster $size]
+                        [$buffer findITerm A] connect $net
+                        $clk connect $hoist_net
+                    }
+                    estimate_parasitics -placement
+                    set error [expr {[mean_arrival $pins] * $midway - $goal}]
+                    if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+                        set best [list $error $net $size]
+                    }
+                }
+            }
+            lassign $best error net size
+            $clk disconnect
+            [$buffer findITerm A] disconnect
+            if {$size eq ""} {
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $hoist_net
+                $clk connect $net
+            } else {
+                $buffer swapMaster [[ord::get_db] findMaster $size]
+                [$buffer findITerm A] connect $net
+                $clk connect $hoist_net
+            }
+            estimate_parasitics -placement
+            puts $channel [format "gate %s band %s: %d registers from %s%s, midway at SS %+.1f ps from the mean plus %.1f before, %+.1f ps after" \
+                [$inst getName] $key [llength $pins] [$net getName] [expr {$size eq "" ? "" : " through $size"}] $start $offset $error]
+            incr index
         }
     }
     close $channel
     puts [exec cat $build/hoisted_gates.txt]
+    if {[llength [get_cells -quiet clk_hoist_*]]} {
+        set_dont_touch [get_cells clk_hoist_*]
+        detailed_placement
+    }
 }
 
 # USEFUL SKEW

@@ -23,6 +23,48 @@ proc report_taps {label} {
 }
 report_taps routed
 
+# HOLD CELLS ON SETUP PATHS
+# Hold repair before the route puts its delay cells where the hold paths of
+# several inputs meet, and some of them stand on a path that the route then
+# leaves short of setup, where setup repair cannot reach them. On revision
+# 1.1's top, three HB3 cells in front of u_fill_return.valid_q[7] gave that
+# end 47 ps of hold at FF and left its setup at -6.9 ps at sign-off. Where a level asks for it, each hold cell on
+# the worst path to an end under the setup margin steps down one size at a
+# time (the last step to BUFx2) while the hold slack through it stays above
+# HOLD_KEEP ps and the end's setup slack grows. This runs ahead of the
+# setup repair below, which then takes the rest.
+set hold_keep [level_setting hold_trim_keep {}]
+if {$hold_keep ne ""} {
+    set steps {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+    unset_dont_use [get_lib_cells [lrange $steps 0 end-1]]
+    set trimmed 0
+    edits_begin
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max [level_setting routed_setup_margin 0]] {
+        set end [get_property $path endpoint]
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            set master [get_property [get_property $cell liberty_cell] name]
+            set at [lsearch -exact $steps $master]
+            if {$at < 0 || $at == [llength $steps] - 1} continue
+            while {$at < [llength $steps] - 1} {
+                set setup [get_property $end slack_max]
+                replace_cell $cell [lindex $steps [expr {$at + 1}]]
+                if {[get_property $pin slack_min] < $hold_keep || [get_property $end slack_max] <= $setup} {
+                    replace_cell $cell [lindex $steps $at]
+                    break
+                }
+                incr at
+                incr trimmed
+            }
+        }
+    }
+    edits_finish $rules
+    set_dont_use [get_lib_cells [lrange $steps 0 end-1]]
+    puts "eco: $trimmed size steps down on hold cells, setup WNS [format %.1f [worst_slack -max]] ps, hold WNS [format %.1f [worst_slack -min]] ps"
+}
+
 # SETUP ON EXTRACTED WIRES
 # A level whose route ends near zero slack is repaired here on the extracted
 # wires, with a margin for the hold buffers that follow. The repaired cells
@@ -154,47 +196,6 @@ for {set round 1} {$round <= 2} {incr round} {
     edits_finish $rules
 }
 puts "eco: worst hold [format %.1f [worst_slack -min]] ps"
-
-# HOLD BUFFERS ON SETUP PATHS
-# Hold repair before the route puts its delay cells where the hold paths of
-# several inputs meet, and some of them stand on a path that the route then
-# leaves short of setup. On revision 1.1's top, three HB3 cells in front of
-# u_fill_return.valid_q[7] gave that end 47 ps of hold at FF and left its
-# setup at -6.9 ps at sign-off. Where a level asks for it, each hold cell on
-# the worst path to an end under the setup margin steps down one size at a
-# time (the last step to BUFx2) while the hold slack through it stays above
-# HOLD_KEEP ps and the end's setup slack grows.
-set hold_keep [level_setting hold_trim_keep {}]
-if {$hold_keep ne ""} {
-    set steps {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-    unset_dont_use [get_lib_cells [lrange $steps 0 end-1]]
-    set trimmed 0
-    edits_begin
-    foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max [level_setting routed_setup_margin 0]] {
-        set end [get_property $path endpoint]
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
-            set cell [get_cells -of_objects $pin]
-            set master [get_property [get_property $cell liberty_cell] name]
-            set at [lsearch -exact $steps $master]
-            if {$at < 0 || $at == [llength $steps] - 1} continue
-            while {$at < [llength $steps] - 1} {
-                set setup [get_property $end slack_max]
-                replace_cell $cell [lindex $steps [expr {$at + 1}]]
-                if {[get_property $pin slack_min] < $hold_keep || [get_property $end slack_max] <= $setup} {
-                    replace_cell $cell [lindex $steps $at]
-                    break
-                }
-                incr at
-                incr trimmed
-            }
-        }
-    }
-    edits_finish $rules
-    set_dont_use [get_lib_cells [lrange $steps 0 end-1]]
-    puts "eco: $trimmed size steps down on hold cells, setup WNS [format %.1f [worst_slack -max]] ps, hold WNS [format %.1f [worst_slack -min]] ps"
-}
 
 # FILL
 set fillers {}
