@@ -514,3 +514,27 @@ blocks break, and area the placed cell area with the utilisation.
      - 0 after the close
      - 5,320 hold buffers at global route
      - ``repairs.rst``
+   * - eco1 top 3 to 6
+     - ``omu-eco1``, own top at 1.0 GHz, working build at fc043bd and 27ed8c6
+     - close and tap trim; sign-off's slack, clocks, electrical and routing
+       checks on top 6
+     - top 3 -6.9 (3 ends); top 6 sign-off's slack check passed, +5.7 after
+       the close (flow's estimate)
+     - top 3 -8.9
+     - top 6 +7.2 (flow's estimate)
+     - not recorded
+     - 0 after the close; 9 pins over the slew limit (top 6)
+     - as eco1 top 2
+     - ``repairs.rst``
+   * - grade 16 to 18
+     - ``omu_1100`` with the repairs, working build at fc043bd and 27ed8c6
+     - close and tap trim; sign-off's slack, clocks, electrical and routing
+       checks on grade 17
+     - grade 17 sign-off's slack check passed; grade 16 +1.0 after the
+       close (flow's estimate)
+     - 0 (grade 17)
+     - +10.1 (grade 17)
+     - not recorded
+     - grade 16: 0 after the close; grade 17: 41 after the close
+     - grade 17 with 4,485 hold buffers after the tree
+     - ``repairs.rst``

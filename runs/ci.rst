@@ -90,3 +90,16 @@ passed, with ``short_reset``, ``starved_result`` and ``odd_ports`` at the
 ends of ``core_reset``, ``backpressure`` and ``hotspot`` (``odd_ports,
 tile 0 from ports 0 1 2: 2.000 records a cycle over 300 cycles``), and the
 coverage bars were met.
+
+Hold cells and the routed ECO, 27ed8c6
+--------------------------------------
+
+From a clean clone of 27ed8c6 with an empty ``HOME``, beside two layout runs
+of six threads and a sign-off run of six jobs in the working build,
+``.ci/run`` ended with ``CI PASS`` in 917 s, ``function-eco1`` last::
+
+    early-tile     pass    492 s, ended at   528 s
+    function-tile  pass    675 s, ended at   675 s
+    function-top   pass    682 s, ended at   682 s
+    mutants-top    pass    707 s, ended at   707 s
+    function-eco1  pass    917 s, ended at   917 s

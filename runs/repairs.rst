@@ -310,23 +310,150 @@ These trials were judged at global route or after the route, and left out:
      - route left 2 violations, but setup -75.4 ps after it (port slices);
        stopped before its ECO stage ended
 
+Hold cells on the fill ports and the routed ECO
+-----------------------------------------------
+
+Eco1 top 2's last 23 ps were on ``u_fill_return.valid_q[7]``, and its
+route was left clean only after the close. Both tops were laid out again in
+a new working build (fc043bd, then 27ed8c6), with routed setup repair on
+revision 1.1's top (margin 5 ps, two passes, as on the grade's). The route
+of each top repeated its earlier one exactly (52 and 124 violations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - route
+     - ECO stage
+     - close stage
+     - sign-off checks run
+   * - eco1 top 3
+     - routed setup repair
+     - 52 violations
+     - -2.2 ps, 0 violations
+     - -2.3 ps, hold +5.3 ps, 0 violations
+     - slack: -6.9 ps, 3 ends
+   * - eco1 top 4
+     - as top 3, fill data gate two drivers up
+     - 8 violations
+     - +5.3 ps, hold +5.1 ps
+     - +3.4 ps, hold +5.2 ps, 0 violations
+     - none (see below)
+   * - eco1 top 5
+     - as top 3, hold cells stepped down first
+     - 52 violations
+     - +5.0 ps, hold +7.1 ps
+     - +1.2 ps, hold +7.2 ps, 0 violations
+     - slack: pass; electrical: 17 pins over the slew limit
+   * - grade 16
+     - fill data gate two drivers up
+     - 8 violations
+     - +1.8 ps, hold +10.4 ps
+     - +1.0 ps, hold +10.4 ps, 0 violations
+     - none (see below)
+   * - eco1 top 6
+     - as top 5, repair aimed at 10 ps, slew step of four rounds
+     - 52 violations
+     - +10.2 ps after the repair, hold +7.1 ps
+     - +5.7 ps, hold +7.2 ps, 0 violations
+     - slack, clocks, routing: pass; electrical: 9 pins over the slew limit
+   * - grade 17
+     - fill data gate 35 ps before the mean, hold cells stepped down first
+     - 35 violations, -63.5 ps
+     - +5.6 ps, hold +10.3 ps
+     - -1.7 ps, 41 violations
+     - slack: pass; clocks, routing and electrical: fail
+   * - grade 18
+     - as grade 17, gate 42 ps before the mean
+     - 39 violations, -47.3 ps
+     - +5.3 ps after the repair, -172.7 ps after the slew step
+     - stopped in its first call
+     - none
+
+Sign-off's slack check of eco1 top 3 failed on three ends, the worst::
+
+    fail setup/func/SS: -0.006946 ns (at least 0), fill_rsp_valid to u_fill_return.valid_q[7]$_SDFF_PP0_/D
+
+The path runs from the port through the tag compare and then three HB3
+cells, which hold repair put where the hold paths of all fill inputs meet.
+That end had 47.4 ps of hold at FF, so the cells were far longer than hold
+needed, and setup repair does not touch them. The ECO stage now steps each
+hold cell on a path under the setup margin down one size at a time, while
+5 ps of hold stays through it (``hold_trim_keep``), ahead of the setup
+repair. On eco1 top 3's close database alone that took setup from -2.3 to
++0.9 ps with a clean route; in eco1 top 5's ECO stage, 46 steps took the
+routed WNS from -17.0 to -8.3 ps before the repair.
+
+The fill data inputs need about two hold cells each (518 for 256 bits),
+since their budgets allow a change at the mean clock arrival and their
+registers sit at the mean. The clock gate of those registers can be hung
+higher in its band tree (``hoisted_gates``). Two drivers up, 84 (eco1 top 4)
+and 182 (grade 16) such cells were left, and grade 16 closed with no routing
+violation. But the registers then sat 61.0 to 65.5 ps before the mean at SS
+on eco1 top 4 (34.7 to 38.8 ps at FF), and sign-off's clock check holds
+registers on port paths within 5% of the period of the mean. Grade 16 was
+not measured; by the same step it sat about 48 ps before it, against 45.5 ps.
+The stage now picks the net of the band tree, and a buffer, that bring the
+registers' midway arrival nearest to a named offset. At -35 ps (grade 17)
+259 hold cells were left on the fill inputs, and the route ended with 35
+violations and the close with 41.
+
+Every violation of grade 17, as of every earlier repaired top, lies at x 380
+to 390 um, y 155 to 170 um: the west end of ``u_tile4``'s north edge, where
+the tile has 61 and 60 pins on M3 in each of its first 5 um steps, beside the
+channel that carries the north clock arm.
+
+Sign-off's checks of grade 17 (``--only slack,clocks,electrical,routing``)::
+
+    PASS  slack        42 of 42 items passed
+    fail port_skew/func/SS/clk: 0.047528 ns (at most 0.04545), g_column[7].u_port_slice.head_tile_q[2]$_DFF_P_/CLK at 0.4783, mean 0.4307; 8 of 2509 port registers over
+    fail slew/func/SS: 1 pins over; worst scan_out_22_buffer/A 0.3374 ns (at most 0.32)
+    fail shorts: 24 shorts: net25678 to net9871 on M2 at 352.438 159.993 um, ...
+
+The clock check's bound is 5% of the period, and the registers that miss
+it on grade 17 are the port slices' allocation registers that the grade
+clocks late on purpose (``skewed_registers``), not the hoisted ones. At
+-42 ps (grade 18) the setup repair reached +5.3 ps, but the ECO stage ended
+at -172.7 ps (TNS -1,970 ps) after the four rounds of its slew step, and the
+run was stopped in the close stage. The cause was not looked at, so the
+grade's level keeps -35 ps, grade 17's setting.
+
+Eco1 top 6 passed the slack (42 of 42 items), clocks (16 of 16) and routing
+(6 of 6) checks and failed electrical (7 of 13). Eco1 top 5's electrical
+check had failed on slew too, worst ``slew_eco27309/A`` at 2.92 ns. On eco1
+top 6 the worst pins are ``slew_eco27388/A`` at 3.574 ns and ``_52187_/B2``
+at 1.09 ns, although the flow's slew step found only five nets over 270 ps
+in its fourth round. Both worst buffers of the slew step are driven by
+another buffer of that step, 38 and 134 um away in the south band, while
+the wire between them has over 1,200 lines in the DEF and reaches into the
+north band on M7. The wires of a net that a buffer splits seem to stay on
+its driver's side and to be extracted by sign-off as a load, but this was
+not traced.
+
 What is open
 ------------
 
-* Neither repaired top signs off. Revision 1.1's top at 1.0 GHz routes clean
-  and misses setup by 23.0 ps on north band ends (fill return, final
-  merge) and port slices. The grade's top meets timing and leaves 51 routing
-  violations in the window above. The next attempt is to cut the hold
-  buffers of the fill data inputs at their cause, the late clock of the
-  fill data registers against the mean arrival that the fill budgets count
-  from, and to close eco1 top 2's last 23 ps by the routed ECO.
-* So ``make signoff`` at 41aa047 is expected to end with failures at
-  ``omu-eco1`` and ``omu_1100``. It was not run from a clean checkout. The
-  handed-off views of revision 1.1 and of the grade are still those of
-  4c3a921, which have the three faults.
-* The three bench runs passed in the sign-off's bench check, and the
-  repaired RTL met its coverage bars, in CI at 41aa047 (``runs/ci.rst``).
-  Its mutants were not measured.
+* Neither repaired top signs off. Of sign-off's checks that were run on
+  it, revision 1.1's top (eco1 top 6) passed slack, clocks and routing, and
+  failed electrical alone, on nine pins behind the slew step's buffers. The
+  other checks, DRC, LVS and equivalence among them, were not run on it. The grade's top
+  (grade 17) meets setup at sign-off, but leaves 41 routing violations at
+  the west end of ``u_tile4``'s north pins, eight port-slice registers
+  up to 2.1 ps past the clock check's bound, and one port buffer at 337 ps
+  of slew. The next attempts are to route the nets that the slew step
+  splits afresh, and to spread the tile's north pins or widen the channel
+  beside ``u_tile4``.
+* Eco1 top 6's ECO and close stages ran by hand in a scratch folder on six
+  threads, from the working build's route, with the committed scripts; the
+  build's own run takes eight.
+* ``make signoff`` with the repairs in has not been run from a clean
+  checkout. The handed-off views of revision 1.1 and of the grade are still
+  those of 4c3a921, which have the three faults.
+* The mutants of the repaired tile RTL were measured with sign-off's check
+  on ``omu_tile_1100`` alone: ``PASS  mutants  2 of 2 items passed``, with
+  survivors 27, 98 and 105, the three changes that ``tb/README.rst`` shows
+  to be equivalent. The top's mutants of the repaired RTL were not measured.
 * Revision 1.1's and the grade's levels are not yet signed off with the
   power window; their record checks of the power figure are in
   ``signoff/pending``. ``make handoff`` was not run again, so the handed-off

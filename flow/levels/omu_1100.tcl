@@ -44,5 +44,5 @@ dict set settings pins_from build/omu/floorplan.def
 # fill inputs may change at the mean, so each of their 256 data inputs took
 # about two hold cells (518 in all), in the north band's centre, where every
 # routing violation of this top lay. Their gate is hung 35 ps at SS before
-# the mean, inside the clock check's 45.5 ps.
-dict set settings hoisted_gates {u_fill_return.u_beat_gate.u_icg -42}
+# the mean, inside the clock check's 45.5 ps, which left 259 of them.
+dict set settings hoisted_gates {u_fill_return.u_beat_gate.u_icg -35}
