@@ -34,3 +34,8 @@ dict set settings slew_floor 270.0
 # clean; the worst end, u_fill_return.valid_q[7], had three HB3 cells and
 # 47 ps of hold at FF.
 dict set settings hold_trim_keep 5
+
+# Nets of the ECO that the router led a long way round are routed again
+# (eco.tcl, DETOURS): on eco1 top 6 four of them broke the slew limit at
+# sign-off, worst 3.574 ns.
+dict set settings reroute_detours 1

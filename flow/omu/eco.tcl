@@ -65,6 +65,58 @@ if {$hold_keep ne ""} {
     puts "eco: $trimmed size steps down on hold cells, setup WNS [format %.1f [worst_slack -max]] ps, hold WNS [format %.1f [worst_slack -min]] ps"
 }
 
+# DETOURS
+# The route of a few changed nets can go a long way round where the north
+# band is full. On revision 1.1's eco1 top 6, two nets of the setup repair
+# and two of the slew step ran down the centre channel on M7 and back, up to
+# 270 um beyond their pins, and sign-off read 3.574 ns of slew at
+# slew_eco27388/A; the slew step's last round had made them and did not look
+# again. With their wires removed and routed again on that ECO database,
+# that pin read 25 ps and the other loads under 213 ps (eco1 detour test).
+# Where a level asks for it (reroute_detours), every signal net whose wire
+# is longer than 1.5 times its pins' half perimeter plus 60 um is routed
+# again, after the setup repair, before each round of the slew step and
+# after the last one.
+set detour_check [level_setting reroute_detours 0]
+proc detoured_nets {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set length [expr {double([$wire getLength]) / $units}]
+        if {$length < 60} continue
+        set xs {}
+        set ys {}
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            set box [$term getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+        if {[llength $xs] == 0} continue
+        set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
+        if {$length > 1.5 * $span + 60} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+proc reroute_detours {rules label} {
+    set nets [detoured_nets]
+    puts "eco: $label, [llength $nets] detoured nets"
+    if {[llength $nets] == 0} return
+    edits_begin
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    edits_finish $rules
+    puts "eco: $label, [llength [detoured_nets]] detoured nets after their route again"
+}
+
 # SETUP ON EXTRACTED WIRES
 # A level whose route ends near zero slack is repaired here on the extracted
 # wires, with a margin for the hold buffers that follow. The repaired cells
@@ -80,6 +132,10 @@ if {$routed_setup_margin ne ""} {
         repair_timing -setup -setup_margin $routed_setup_margin
         edits_finish $rules
         puts "eco: pass $pass, repaired setup WNS [format %.1f [worst_slack -max]] ps"
+    }
+    if {$detour_check} {
+        reroute_detours $rules "setup repair"
+        puts "eco: setup WNS [format %.1f [worst_slack -max]] ps"
     }
 }
 
@@ -104,7 +160,8 @@ report_taps repaired
 # some 6% slower, 414.6 ps. A larger driver alone took that one to 341.5 ps,
 # since most of it is the wire's own. So each net over 40 um whose slowest
 # load reads over SLEW_FLOOR gets a buffer halfway along, between its driver
-# and its slow loads, which it then drives, in up to two rounds.
+# and its slow loads, which it then drives, in up to SLEW_ROUNDS rounds
+# (two unless the level sets more).
 set slew_floor [level_setting slew_floor 290.0]
 proc slow_loads {floor} {
     set block [ord::get_db_block]
@@ -135,7 +192,24 @@ proc pin_location {name} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
 }
 
+# A level may give SLEW_SEGMENT, in um: a slow net then gets one buffer for
+# each such length between its driver and its slow loads, evenly spaced and
+# chained, in place of the single one halfway. On the grade's top run 17, a
+# scan output still reached its port buffer over 291 um after four rounds of
+# halving, and sign-off read 337 ps of slew there.
+set slew_segment [level_setting slew_segment {}]
+proc driver_instance {pin} {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        error "eco: the net at $pin has [llength $driver] drivers"
+    }
+    return [get_full_name [get_cells -of_objects $driver]]
+}
+
 for {set round 1} {$round <= [level_setting slew_rounds 2]} {incr round} {
+    if {$detour_check} {
+        reroute_detours $rules "slew round $round"
+    }
     set slow [slow_loads $slew_floor]
     puts "eco: round $round, [dict size $slow] nets with loads over $slew_floor ps of slew"
     if {[dict size $slow] == 0} break
@@ -153,11 +227,30 @@ for {set round 1} {$round <= [level_setting slew_rounds 2]} {incr round} {
             set lx [expr {$lx + $x / [llength $pins]}]
             set ly [expr {$ly + $y / [llength $pins]}]
         }
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] \
-            -location [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]] \
-            -buffer_name slew_eco -net_name slew_eco
+        set count 1
+        if {$slew_segment ne ""} {
+            set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+            set count [expr {max(1, int(ceil($distance / $slew_segment)) - 1)}]
+        }
+        # The buffer nearest the loads first, then each one before it.
+        set loads $pins
+        for {set k $count} {$k >= 1} {incr k -1} {
+            if {$count == 1} {
+                set location [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]
+            } else {
+                set share [expr {double($k) / ($count + 1)}]
+                set location [list [expr {$dx + ($lx - $dx) * $share}] [expr {$dy + ($ly - $dy) * $share}]]
+            }
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $loads] \
+                -location $location -buffer_name slew_eco -net_name slew_eco
+            set loads [list [driver_instance [lindex $loads 0]]/A]
+        }
     }
     edits_finish $rules
+}
+if {$detour_check} {
+    reroute_detours $rules "slew step"
+    puts "eco: after the slew step, [dict size [slow_loads $slew_floor]] nets with loads over $slew_floor ps of slew"
 }
 
 # HOLD AT THE PORT SLICES
