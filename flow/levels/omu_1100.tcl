@@ -46,3 +46,27 @@ dict set settings pins_from build/omu/floorplan.def
 # routing violation of this top lay. Their gate is hung 35 ps at SS before
 # the mean, inside the clock check's 45.5 ps, which left 259 of them.
 dict set settings hoisted_gates {u_fill_return.u_beat_gate.u_icg -35}
+
+# The hoisted gate moves the port budgets' mean 3.5 ps earlier, and the
+# useful-skew registers of four port slices then lay up to 47.5 ps past it
+# at sign-off, over the clock check's 45.45 ps (grade run 17). Skew buffers
+# whose registers lie more than 50 ps past the mean on the tree stage's
+# estimate, which read 57.5 ps for those and at most 37.9 ps for the rest,
+# become BUFx3 (cts.tcl, USEFUL SKEW).
+dict set settings skew_bound 50
+
+# KEEP-OUT
+# Every routing violation of grade run 17 (41, and 24 shorts) lay in front
+# of the west end of u_tile4's north pins, x 380 to 385 um and y 158.5 to
+# 171 um, where the router found more nets than tracks on M2 beside the
+# centre's fill and call logic; 582 cells stood in x 376 to 392 um and
+# y 158.5 to 170 um, 212 of them hold cells, against 275 in the same box
+# over u_tile5. No cell stands in the first 4.5 um in front of those pins.
+dict set settings cell_keepouts {{376.0 158.49 388.0 163.0}}
+
+# ECO nets that the router led a long way round are routed again, and the
+# slew step puts one buffer on every 120 um of a slow net (eco.tcl): grade
+# run 17 kept a 291 um wire to scan_out[22]'s port buffer, 337 ps of slew at
+# sign-off.
+dict set settings reroute_detours 1
+dict set settings slew_segment 120

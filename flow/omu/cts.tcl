@@ -528,6 +528,40 @@ if {[dict size $skewed] > 0} {
     puts "cts: [dict size $skewed] leaf nets with skewed registers"
 }
 
+# The skewed registers are on port paths, so sign-off's clock check holds
+# them within 5% of the period of the port budgets' mean too. A level may
+# give SKEW_BOUND, in ps past that mean, on the midway arrival at SS with
+# the wires estimated here: a skew buffer whose latest register lies beyond
+# it becomes a BUFx3, which takes some 10 ps less than a BUFx2 into 11.5 fF
+# at SS. On the grade's top run 17, with the fill return's gate hoisted 35 ps
+# and the mean 3.5 ps earlier for it, this estimate read 57.5 ps past the
+# mean for the eight registers that sign-off read up to 47.5 ps past it
+# (its bound 45.45 ps), and at most 37.9 ps for every other one.
+set skew_bound [level_setting skew_bound {}]
+if {$skew_bound ne "" && [dict size $skewed] > 0} {
+    set ::clock_tree_built 1
+    set budget_mean [mean_clock_arrival clk SS]
+    set ::clock_tree_built 0
+    estimate_parasitics -placement
+    set midway [expr {(1.0 + 0.95 / 1.05) / 2.0}]
+    set faster 0
+    foreach cell [get_cells clk_skew*] {
+        set pins [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/Y]] -filter "direction == input"]
+        set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+        set past [expr {$latest * $midway - $budget_mean}]
+        if {$past > $skew_bound} {
+            [$block findInst [get_full_name $cell]] swapMaster [[ord::get_db] findMaster BUFx3_ASAP7_75t_L]
+            incr faster
+            puts [format "cts: %s drives registers %.1f ps past the mean, now a BUFx3" [get_full_name $cell] $past]
+        }
+    }
+    if {$faster > 0} {
+        estimate_parasitics -placement
+        detailed_placement
+    }
+    puts "cts: $faster skew buffers made faster for a bound of $skew_bound ps"
+}
+
 # REPAIR
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before timing repair.

@@ -124,6 +124,12 @@ foreach tile $tiles {
     set urx [expr {double([$box xMax]) / $units + $halo}]
     create_blockage -region [list $llx [expr {$tile_y - $halo}] $urx [expr {$row_top + $halo}]]
 }
+# A level may keep the placer's cells out of further boxes (cell_keepouts,
+# x1 y1 x2 y2 in um each), where the tracks in front of a row of tile pins
+# are short. The blockages are soft, since taps stand in the rows there.
+foreach box [level_setting cell_keepouts {}] {
+    create_blockage -region $box -soft
+}
 
 # ROUTING LAYERS
 set_routing_layers -signal M2-M7 -clock M4-M7
