@@ -28,4 +28,21 @@ if {$count == 0} {
     puts "trim: no trunk cell changed"
 }
 puts "trim: $count trunk cells changed flavour"
+
+# NAMES
+# A net may not bear the name of an instance in a Verilog module, and
+# sign-off's gate-level reader stops on one that does. The hoisted gate's
+# buffer and its net were both named clk_hoist_N (grade 19's hot-spot run),
+# so every such net takes the suffix _net here.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    if {[$block findNet ${name}_net] ne "NULL" || [$block findInst ${name}_net] ne "NULL"} {
+        error "trim: ${name}_net is taken"
+    }
+    $net rename ${name}_net
+    incr renamed
+}
+puts "trim: $renamed nets renamed apart from instances"
 write_def $build/final.def
