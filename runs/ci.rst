@@ -103,3 +103,16 @@ of six threads and a sign-off run of six jobs in the working build,
     function-top   pass    682 s, ended at   682 s
     mutants-top    pass    707 s, ended at   707 s
     function-eco1  pass    917 s, ended at   917 s
+
+Detours, keep-out and names, 29de357
+------------------------------------
+
+From a clean clone of 29de357 with an empty ``HOME``, beside the grade's
+and revision 1.1's layout and sign-off runs in another clone, ``.ci/run``
+ended with ``CI PASS`` in 899 s, ``function-eco1`` last::
+
+    early-top-1100 pass    164 s, ended at   318 s
+    early-top      pass    140 s, ended at   324 s
+    function-top   pass    683 s, ended at   683 s
+    mutants-top    pass    746 s, ended at   746 s
+    function-eco1  pass    899 s, ended at   899 s
