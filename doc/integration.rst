@@ -22,9 +22,11 @@ writes from the top's final layout.
 Known faults
 ------------
 
-Every layout handed off, release 1.0's, revision 1.1's and the grade's, has
-these faults. Their repairs are written (``eco/repairs.patch``) but are in no
-layout yet (``runs/repairs.rst``).
+Every layout handed off but the grade's, release 1.0's and revision 1.1's,
+has these faults. Their repairs (``eco/repairs.patch``) are in the grade's
+layouts, grade tile 7 and grade 19, whose views ``make handoff-1100``
+writes; revision 1.1's own top with them is not yet signed off
+(``runs/repairs.rst``).
 
 * A core reset pulse of two ``clk`` edges or less leaves the unit half
   reset. ``hit_ready`` rises within three edges on some ports and falls
@@ -143,24 +145,25 @@ at the top's registers, which the port budgets also count from:
      - 260.1 ps
      - ECO run 3
    * - 1.1 GHz grade
-     - 416.0 ps
-     - 310.7 ps
-     - 251.0 ps
-     - grade 8; SS again in grade 11
+     - 432.0 ps
+     - 322.7 ps
+     - 261.1 ps
+     - grade 19
 
-The grade's tile and top are signed off at 4c3a921 (grade tile 5 and grade
-11, ``runs/grade-signoff.rst``), at one commit with release 1.0 and revision
-1.1. ``make handoff-1100`` writes and reads back its views as the
+The grade's tile and top with the repairs are signed off at 29de357 (grade
+tile 7 and grade 19, ``runs/repairs.rst``), not from a clean checkout; before
+the repairs they were signed off at 4c3a921 (grade tile 5 and grade 11,
+``runs/grade-signoff.rst``). ``make handoff-1100`` writes and reads back its views as the
 release's, into ``build/handoff/omu_tile_1100`` and
 ``build/handoff/omu_1100``, under the module names ``omu_tile`` and ``omu``:
 GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF
 per corner, SDC per mode, the virus and hot-spot activity and the IR maps.
-On the hot-spot
-window at 1.1 GHz the top draws 98.5 mW, with every tile at 8.64 mW, and its
-static IR drop is 1.82% on VSS and 1.01% on VDD against the 2.2% that the
-grade allots to the top; the tile alone drops 0.106% on that window against
-its 0.2%. At the virus power of 1.1 GHz the top draws 64.3 mW with its eight tiles,
-and grade 11's sign-off run drops 0.78% on VDD and 1.30% (9.12 mV) on VSS.
+On the virus's full-rate window at 1.1 GHz the top draws 95.3 mW with its
+eight tiles (grade 19), and drops 1.08% (7.53 mV) on VDD and 1.90%
+(13.3 mV) on VSS against the 2.2% that the grade allots to the top; the
+tile draws 7.15 mW and drops 0.119% against its 0.2% (grade tile 7). On the
+hot-spot window the top draws 86.6 mW, with every tile at 7.40 mW, and
+drops 1.73% (12.09 mV); the tile drops 0.118%.
 
 Views
 -----

@@ -538,3 +538,39 @@ blocks break, and area the placed cell area with the utilisation.
      - grade 16: 0 after the close; grade 17: 41 after the close
      - grade 17 with 4,485 hold buffers after the tree
      - ``repairs.rst``
+   * - eco1 top 7 (and top 8)
+     - ``omu-eco1``, own top at 1.0 GHz; ECO and close by hand at 5ed573d
+       from the working build's route; top 8 in the clean clone of 6194dcf,
+       its close DEF equal to top 7's
+     - sign-off's slack, clocks, electrical and routing checks; top 8's
+       whole sign-off stopped before it ended
+     - +9.0
+     - 0
+     - +9.9
+     - 611 after hold repair
+     - not run; no router violation after the close
+     - as eco1 top 6
+     - ``repairs.rst``
+   * - grade tile 7, grade 19
+     - ``omu_tile_1100``, ``omu_1100`` with the repairs
+     - ``make signoff-1100 --record`` at 29de357, in the clone of 6194dcf's
+       clean run with its layouts: both SIGNOFF PASS
+     - +45.7, +15.7
+     - 0
+     - +7.6, +6.8 (FF)
+     - 463 after hold repair (grade 19)
+     - 0, 0
+     - 4,692.1 um2; 7,961.8 um2 with 10,250 hold cells (grade 19)
+     - ``repairs.rst``
+   * - tile 12, top 12
+     - ``omu_tile``, ``omu``
+     - clean ``make signoff --record`` at 6194dcf: tile 12 SIGNOFF PASS,
+       every recorded figure as tile 11's; top 12 killed by the
+       out-of-memory killer
+     - +64.4
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - as tile 11
+     - ``repairs.rst``

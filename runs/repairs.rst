@@ -431,30 +431,212 @@ north band on M7. The wires of a net that a buffer splits seem to stay on
 its driver's side and to be extracted by sign-off as a load, but this was
 not traced.
 
+Detours, a keep-out and a bound on the useful skew
+--------------------------------------------------
+
+Eco1 top 6's slew misses were traced on its ECO database. The net
+``slew_eco26508`` joins two buffers of the slew step 38 um apart in the
+south band, and its wire was 723 um long: the incremental route of the
+ECO's changed nets had taken it, and three nets of the routed setup repair
+(``net7265``, ``net847``, ``net854``, 76 to 90 um between their pins, 358 um
+of wire), down the centre channel on M7 and back. The slew step's fourth
+round had made ``slew_eco26508`` and did not look again. Routing the 28
+nets whose wire passed 1.5 times their pins' half perimeter plus 60 um
+again, on that database, took ``slew_eco27388/A`` from 3,596 ps to 25 ps
+and the other slow pins under 213 ps, with setup +5.6 ps and hold +7.2 ps
+(eco1 detour test). The ECO stage now does so after the setup repair,
+before each round of the slew step and after the last
+(``reroute_detours``). On eco1 top 7, 18 to 20 nets stayed over that
+length after their second route, and 3 on grade 19. A level may also chain one slew
+buffer every ``slew_segment`` um of a slow net; the grade takes 120 um, for
+the 291 um wire to ``scan_out[22]``'s port buffer.
+
+On grade 17 the route stage's incremental global route after hold repair
+(4,697 hold buffers) left an overflow of 391, and every one of the route's
+35 violations lay at x 380 to 385 um, y 155 to 172 um. A full global route
+in its place (trial) ended with no overflow, but the detailed route took
+1,421 s against 852 s, setup read -66.1 ps against -63.5 ps, and 16
+violations were left, all at x 380 um, so it was not kept. The global router named the tightest place as (379.6, 157.3) to
+(381.9, 159.6) um, 126% of what detailed routing can fill. With the
+capacity of M2 to M4 cut by 40% over x 377 to 387 um, y 158.5 to 170 um
+(trial), the congestion moved to the same column at the north edge,
+(380.8, 182.4) um, at 143%. The grade's floorplan now keeps the placer's
+cells out of x 376 to 388 um, y 158.5 to 163 um, in front of the west end
+of ``u_tile4``'s north pins (``cell_keepouts``, soft, as taps stand in those
+rows): 466 cells stand in x 376 to 392 um, y 158.5 to 170 um on grade 19,
+89 of them hold cells, against 582 and 212 on grade 17.
+
+The eight registers over the clock bound on grade 17 are useful-skew
+registers, 47.5 ps past the mean at sign-off. The tree stage's estimate at
+the end of that stage read 57.5 ps past the mean for them and at most
+37.9 ps for the rest. A level may now bound that estimate (``skew_bound``):
+a skew buffer whose latest register lies past it becomes a BUFx3, some
+10 ps faster than a BUFx2 into 11.5 fF at SS. The grade bounds it at 50 ps.
+On grade 19's placement the latest register read 47.6 ps, so no buffer
+changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - route
+     - ECO stage
+     - close stage
+     - sign-off checks run
+   * - eco1 top 7
+     - as top 6, detours routed again
+     - 52 violations (top 6's route)
+     - +9.4 ps, hold +7.1 ps, no net over 270 ps after the slew step
+     - no violation
+     - slack, clocks, electrical, routing: pass
+   * - grade 19
+     - keep-out, skew bound, detours routed again, slew segments of 120 um
+     - 0 violations, -69.1 ps (flow's estimate)
+     - +5.2 ps, hold +7.5 ps
+     - +4.8 ps, hold +7.5 ps, no violation
+     - whole sign-off in the run at 29de357: pass (below)
+
+Eco1 top 7 ran its ECO and close stages by hand in a scratch folder, on
+eight threads, from the working build's route, with 5ed573d's ECO script
+before a last change that takes the single halfway buffer's place as
+before; its tap trim and GDS ran in the working build. Sign-off on it
+(``--only slack,clocks,electrical,routing``, beside the clean build)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    ERROR routing      5 of 6 items passed
+            error rules: openroad exited with -9
+
+The routing check's router was killed by the out-of-memory killer. Run
+again alone (``--only routing``), it passed, 6 of 6 items. Setup was
++9.0 ps and hold +9.9 ps. The partial run of grade 19 beside it was killed
+the same way, with no report. Grade 19 was laid out by the
+working build's ``make grade-top`` on eight threads; the clean build of
+6dcb735 gave the same close DEF (one SHA-256).
+
+The hold cells are worth a note. Grade 19 has 10,250 of them. In its north
+band, 2,634 of 4,579 stand on chains that end at a register's scan input,
+since chains are stitched by place before the tree, and neighbours on
+different clock gates or skew buffers need the difference in delay in shift
+mode. Ordering the chains by clock leaf after the tree would free most of
+that band's centre; it was not tried.
+
+Clean runs at 6194dcf and 29de357
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of 6dcb735
+from 02:52 UTC. The grade's tile (grade tile 7) passed every check but
+failed on its pending row of the power record, which nothing failed under,
+so the three rows went (6194dcf) and the run was stopped. A second clean
+clone of 6194dcf ran ``make signoff SIGNOFF_FLAGS=--record`` from 03:46 UTC,
+with the release's and the grade's targets side by side as before:
+
+* Tile run 12 (``omu_tile``): ``SIGNOFF PASS omu_tile: 26 passed``; every
+  figure that it recorded equals tile run 11's.
+* Top run 12 (``omu``) was killed by the out-of-memory killer at 04:43 UTC
+  (its sign-off process held 15.8 GB), while the grade's hot-spot run, the
+  grade's top run and revision 1.1's layout ran beside it; 9 checks had
+  passed. Release 1.0's last whole top run is top run 11.
+* Grade 19's hot-spot run (``--only power,ir``) stopped in the gate-level
+  reader: the hoisted gate's buffer and its net were both named
+  ``clk_hoist_0``. The tap trim now renames such a net (29de357), and the
+  run was stopped at 04:47 UTC.
+
+The same clone was then pulled to 29de357 and ran ``make signoff-1100
+SIGNOFF_FLAGS=--record TOP_SLOTS=2 SIGNOFF_TOP_CORES=8`` from 04:52 UTC,
+with its build folder as the 6194dcf run had left it: the grade's tile
+and top were laid out up to the tap trim, and revision 1.1's top up to its
+route. This is not a run from a clean checkout.
+
+* Grade tile 7 (``omu_tile_1100``): ``SIGNOFF PASS omu_tile_1100: 26
+  passed``; setup +45.7 ps, hold +7.6 ps, 7.148 mW on the full-rate window,
+  IR 0.119% (0.83 mV) VDD and 0.111% VSS, lines and branches 100%, mutants
+  96.7% (29 of 30) and 95% (19 of 20).
+* Grade 19 (``omu_1100``): ``SIGNOFF PASS omu_1100: 29 passed``; setup
+  +15.7 ps at SS (TT +135.0, FF +191.2), hold +6.8 ps at FF, 95.33 mW on
+  the full-rate window, IR 1.08% (7.53 mV) VDD and 1.90% (13.3 mV) VSS
+  against 2.2%, every port register within 41.3 ps of the mean at SS (bound
+  45.45 ps), DRC and LVS clean, every output and register proved equal to
+  the synthesis, lines 98.6% and branches 97.6%, mutants 96.7% and 90% with
+  survivors 0, 100 and 104. Its hot-spot run: 86.60 mW, IR 1.73%
+  (12.09 mV).
+* Revision 1.1's top (eco1 top 8) was laid out in that run, but its
+  sign-off was stopped before it ended, so that these records could land. Its close DEF is eco1 top 7's to the byte
+  (one SHA-256), so the checks that eco1 top 7 passed stand for it.
+
+Grade 19's sign-off, with grade tile 7's verdict last (log excerpts, times left out)::
+
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  design       14 of 14 items passed
+    PASS  crossings    9 of 9 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF PASS omu_1100: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF PASS omu_tile_1100: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+The grade's tile bench recorded 4.168 and 3.732 hits a cycle in the
+hot-spot windows and 1.516 with random ownership, against 5.285, 5.067 and
+1.464 before the repairs (grade tile 5); the power virus still takes 8.000.
+The cause of the drop in the hot-spot windows was not looked at.
+
 What is open
 ------------
 
-* Neither repaired top signs off. Of sign-off's checks that were run on
-  it, revision 1.1's top (eco1 top 6) passed slack, clocks and routing, and
-  failed electrical alone, on nine pins behind the slew step's buffers. The
-  other checks, DRC, LVS and equivalence among them, were not run on it. The grade's top
-  (grade 17) meets setup at sign-off, but leaves 41 routing violations at
-  the west end of ``u_tile4``'s north pins, eight port-slice registers
-  up to 2.1 ps past the clock check's bound, and one port buffer at 337 ps
-  of slew. The next attempts are to route the nets that the slew step
-  splits afresh, and to spread the tile's north pins or widen the channel
-  beside ``u_tile4``.
-* Eco1 top 6's ECO and close stages ran by hand in a scratch folder on six
-  threads, from the working build's route, with the committed scripts; the
-  build's own run takes eight.
-* ``make signoff`` with the repairs in has not been run from a clean
-  checkout. The handed-off views of revision 1.1 and of the grade are still
-  those of 4c3a921, which have the three faults.
-* The mutants of the repaired tile RTL were measured with sign-off's check
-  on ``omu_tile_1100`` alone: ``PASS  mutants  2 of 2 items passed``, with
-  survivors 27, 98 and 105, the three changes that ``tb/README.rst`` shows
-  to be equivalent. The top's mutants of the repaired RTL were not measured.
-* Revision 1.1's and the grade's levels are not yet signed off with the
-  power window; their record checks of the power figure are in
-  ``signoff/pending``. ``make handoff`` was not run again, so the handed-off
-  virus activity of every level is still the whole-run average.
+* The grade's own flat timing check fails on grade 19: setup at SS
+  -10.8 ps on ``hit_ready[2]``, from the reset synchroniser through a hold
+  cell, where sign-off's slack check passes at +15.7 ps. The flat session
+  takes a tile register's clock (399.3 ps at SS) as the budget's reference,
+  sign-off the top's port registers' mean (432.0 ps). The other own checks
+  passed in ``make checks-1100`` in the same clone: 4 and 38 chains shift,
+  clock taps 4.1, 2.6 and 4.9 ps apart at SS, TT and FF, tile clock pins
+  5.2 ps apart at SS, SLVT 0.9% and 15.3%, the floorplan and the four-state
+  reset.
+* Revision 1.1's top with the repairs has passed sign-off's slack, clocks,
+  electrical and routing checks (eco1 top 7, in the working build); its
+  other checks, DRC, LVS, equivalence, power, IR and mutants among them,
+  have not been run on it, and its run in the clean clone (eco1 top 8) was
+  stopped before sign-off ended.
+* Release 1.0's top was not signed off again in these runs (top run 12 was
+  killed for memory); its last whole run is top run 11.
+* No ``make signoff`` has run from a clean checkout with every level
+  passing. Run side by side, the release's and the grade's targets need
+  more memory than the machine's 47 GB: a top's sign-off process alone
+  held 15.8 GB.
+* The hand-off views of revision 1.1 are still 4c3a921's, which have the
+  three faults. ``make handoff-1100`` wrote and read back the
+  grade's views from grade tile 7 and grade 19 in the clone, exit 0, so the
+  grade's views in ``build/handoff`` have the repairs.
+* The grade's tile bench's hot-spot throughput fell by a fifth with the
+  repairs (above); the cause is not known.
+* The grade's top leaves mutant 104 (``beat_last`` stuck at 0 in tile 1's
+  slot manager) alive with the repaired RTL, besides 0 and 100; the check
+  passes on its percentages. ``core_reset``'s seed 2 reached it before the
+  repairs.
+* Shift-mode hold takes most of the north band's hold cells (above);
+  ordering the chains by clock leaf after the tree was not tried.

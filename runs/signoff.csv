@@ -55,31 +55,31 @@ omu-eco1,timed_endpoints,41552
 omu-eco1,wire_length_um,1.07533e+06
 omu_1100,bench_cycles,2003
 omu_1100,bench_fill_bus_busy_pct,97
-omu_1100,bench_fill_bus_busy_pct_hotspot_east,97.5
-omu_1100,bench_fill_bus_busy_pct_hotspot_west,97.2
+omu_1100,bench_fill_bus_busy_pct_hotspot_east,96.2
+omu_1100,bench_fill_bus_busy_pct_hotspot_west,95
 omu_1100,bench_hits_per_cycle,8
-omu_1100,bench_hits_per_cycle_hotspot_east,5.067
-omu_1100,bench_hits_per_cycle_hotspot_west,5.285
-omu_1100,bench_hits_per_cycle_random,1.464
+omu_1100,bench_hits_per_cycle_hotspot_east,3.732
+omu_1100,bench_hits_per_cycle_hotspot_west,4.168
+omu_1100,bench_hits_per_cycle_random,1.516
 omu_1100,bench_hotspot_east_end_ns,1356.4
 omu_1100,bench_hotspot_east_start_ns,992.4
 omu_1100,bench_hotspot_west_end_ns,701.2
 omu_1100,bench_hotspot_west_start_ns,337.2
 omu_1100,bench_workload_end_ns,1320
 omu_1100,bench_workload_start_ns,410
-omu_1100,cell_area_um2,7618.39
+omu_1100,cell_area_um2,7961.8
 omu_1100,core_area_um2,133638
 omu_1100,die_area_um2,137626
 omu_1100,excepted_endpoints,956
 omu_1100,exceptions,21
-omu_1100,hold_slack_ns,0.008843
+omu_1100,hold_slack_ns,0.006778
 omu_1100,max_delays_ns,0.909
 omu_1100,period_ns,0.909
-omu_1100,power_mw,64.3085
-omu_1100,setup_slack_ns,0.004493
-omu_1100,synth_cells,32572
-omu_1100,timed_endpoints,41552
-omu_1100,wire_length_um,1.09815e+06
+omu_1100,power_mw,95.3294
+omu_1100,setup_slack_ns,0.015713
+omu_1100,synth_cells,35545
+omu_1100,timed_endpoints,41568
+omu_1100,wire_length_um,1.17717e+06
 omu_tile,bench_cycles,1893
 omu_tile,bench_fill_bus_busy_pct,97
 omu_tile,bench_fill_bus_busy_pct_hotspot_east,97.2
@@ -108,27 +108,27 @@ omu_tile,timed_endpoints,26140
 omu_tile,wire_length_um,171632
 omu_tile_1100,bench_cycles,2003
 omu_tile_1100,bench_fill_bus_busy_pct,97
-omu_tile_1100,bench_fill_bus_busy_pct_hotspot_east,97.5
-omu_tile_1100,bench_fill_bus_busy_pct_hotspot_west,97.2
+omu_tile_1100,bench_fill_bus_busy_pct_hotspot_east,96.2
+omu_tile_1100,bench_fill_bus_busy_pct_hotspot_west,95
 omu_tile_1100,bench_hits_per_cycle,8
-omu_tile_1100,bench_hits_per_cycle_hotspot_east,5.067
-omu_tile_1100,bench_hits_per_cycle_hotspot_west,5.285
-omu_tile_1100,bench_hits_per_cycle_random,1.464
+omu_tile_1100,bench_hits_per_cycle_hotspot_east,3.732
+omu_tile_1100,bench_hits_per_cycle_hotspot_west,4.168
+omu_tile_1100,bench_hits_per_cycle_random,1.516
 omu_tile_1100,bench_hotspot_east_end_ns,1356.4
 omu_tile_1100,bench_hotspot_east_start_ns,992.4
 omu_tile_1100,bench_hotspot_west_end_ns,701.2
 omu_tile_1100,bench_hotspot_west_start_ns,337.2
 omu_tile_1100,bench_workload_end_ns,1320
 omu_tile_1100,bench_workload_start_ns,410
-omu_tile_1100,cell_area_um2,4634.98
+omu_tile_1100,cell_area_um2,4692.06
 omu_tile_1100,core_area_um2,6957.63
 omu_tile_1100,die_area_um2,7344.53
 omu_tile_1100,excepted_endpoints,0
 omu_tile_1100,exceptions,4
-omu_tile_1100,hold_slack_ns,0.008786
+omu_tile_1100,hold_slack_ns,0.007602
 omu_tile_1100,period_ns,0.909
-omu_tile_1100,power_mw,4.91165
-omu_tile_1100,setup_slack_ns,0.050877
-omu_tile_1100,synth_cells,21530
-omu_tile_1100,timed_endpoints,26140
-omu_tile_1100,wire_length_um,168596
+omu_tile_1100,power_mw,7.14839
+omu_tile_1100,setup_slack_ns,0.045729
+omu_tile_1100,synth_cells,21593
+omu_tile_1100,timed_endpoints,26268
+omu_tile_1100,wire_length_um,173684
