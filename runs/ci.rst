@@ -116,3 +116,13 @@ ended with ``CI PASS`` in 899 s, ``function-eco1`` last::
     function-top   pass    683 s, ended at   683 s
     mutants-top    pass    746 s, ended at   746 s
     function-eco1  pass    899 s, ended at   899 s
+
+Records of the grade's sign-off, 72199c1
+----------------------------------------
+
+From a clean clone of 72199c1 with an empty ``HOME``, beside revision 1.1's
+sign-off run in another clone, ``.ci/run`` ended with ``CI PASS`` in 973 s,
+``function-eco1`` last::
+
+    mutants-top    pass    783 s, ended at   783 s
+    function-eco1  pass    972 s, ended at   972 s

@@ -562,8 +562,13 @@ route. This is not a run from a clean checkout.
   the synthesis, lines 98.6% and branches 97.6%, mutants 96.7% and 90% with
   survivors 0, 100 and 104. Its hot-spot run: 86.60 mW, IR 1.73%
   (12.09 mV).
-* Revision 1.1's top (eco1 top 8) was laid out in that run, but its
-  sign-off was stopped before it ended, so that these records could land. Its close DEF is eco1 top 7's to the byte
+* Revision 1.1's top (eco1 top 8) was laid out in that run, and its
+  sign-off was stopped at 07:02 UTC, before it ended, so that these records
+  could land. By then 19 checks had passed: size, structure, placement,
+  design, crossings, frozen, grid, LVS, rtl, bench, equivalence, coverage,
+  macros, electrical, parasitics, slack, corners, power (on the full-rate
+  window, each tile at 7.148 mW) and IR. Clocks, sdc, constrained,
+  exceptions, routing, gatesim, mutants and DRC had not ended. Its close DEF is eco1 top 7's to the byte
   (one SHA-256), so the checks that eco1 top 7 passed stand for it.
 
 Grade 19's sign-off, with grade tile 7's verdict last (log excerpts, times left out)::
@@ -617,11 +622,11 @@ What is open
   clock taps 4.1, 2.6 and 4.9 ps apart at SS, TT and FF, tile clock pins
   5.2 ps apart at SS, SLVT 0.9% and 15.3%, the floorplan and the four-state
   reset.
-* Revision 1.1's top with the repairs has passed sign-off's slack, clocks,
-  electrical and routing checks (eco1 top 7, in the working build); its
-  other checks, DRC, LVS, equivalence, power, IR and mutants among them,
-  have not been run on it, and its run in the clean clone (eco1 top 8) was
-  stopped before sign-off ended.
+* Revision 1.1's top with the repairs is not signed off. Eco1 top 7 passed
+  sign-off's slack, clocks, electrical and routing checks, and its twin
+  eco1 top 8 passed 19 checks, LVS, equivalence, power and IR among them,
+  before its run was stopped; DRC, gatesim, mutants, sdc, constrained and
+  exceptions have not been run to the end on that layout.
 * Release 1.0's top was not signed off again in these runs (top run 12 was
   killed for memory); its last whole run is top run 11.
 * No ``make signoff`` has run from a clean checkout with every level
