@@ -170,19 +170,22 @@ doc/omu.png: $(TOP_BUILD)/final.def $(TILE_VIEWS) scripts/layout_picture.tcl
 # when the content of one of its inputs changes or its last run failed. Every
 # level and check runs even where one fails, and the target fails at the end.
 # SIGNOFF_FLAGS = --record writes the figures to runs/signoff.csv. Threads:
-# the layout 8, the tile's run 6, the top's 11, each hot-spot run
+# the layout 8, the tile's run 6, the top's 8, each hot-spot run
 # HOTSPOT_CORES (3).
 SIGNOFF_FLAGS ?=
 SIGNOFF_TILE_CORES ?= 6
-SIGNOFF_TOP_CORES ?= 11
+SIGNOFF_TOP_CORES ?= 8
 .PHONY: signoff-runs signoff-release
 
 # Every run of a whole top, hot-spot runs and flat timing sessions included,
-# holds one of TOP_SLOTS slots, whichever target started it. A top run takes
-# 9 GB of memory, and two with three flat sessions beside them once ran the
-# machine out of its 47 GB (runs/grade-signoff.rst).
-TOP_SLOTS ?= 3
-TOP_SLOT := scripts/run_slot.sh build/signoff/slots $(TOP_SLOTS)
+# holds one of TOP_SLOTS slots, whichever target started it, and takes a free
+# slot only while SLOT_FREE_GB of memory are available. A top's sign-off
+# process held 15.8 GB, and three such runs beside a top's layout ran the
+# machine out of its 47 GB (runs/repairs.rst), so at most two go at once,
+# and each starts only with 18 GB free.
+TOP_SLOTS ?= 2
+SLOT_FREE_GB ?= 18
+TOP_SLOT := SLOT_FREE_GB=$(SLOT_FREE_GB) scripts/run_slot.sh build/signoff/slots $(TOP_SLOTS)
 
 # make signoff signs off both speed grades side by side: release 1.0 here,
 # and the 1.1 GHz grade with revision 1.1 at 1.0 GHz, which share its tile, in

@@ -34,9 +34,10 @@ Commands
    * - ``make signoff``
      - what both of the next two read first, then ``make signoff-release``
        and ``make signoff-1100`` side by side; each of the two can also run
-       alone, from a clean checkout of its own. At most ``TOP_SLOTS`` (3)
+       alone, from a clean checkout of its own. At most ``TOP_SLOTS`` (2)
        runs of a whole top, hot-spot runs and flat timing sessions
-       included, go at once
+       included, go at once, and one starts only while ``SLOT_FREE_GB``
+       (18) GB of memory are available
    * - ``make signoff-release``
      - release 1.0's levels from a clean checkout to GDS, the sign-off
        command on both, their hot-spot runs and the project's own checks
