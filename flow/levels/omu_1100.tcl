@@ -47,6 +47,18 @@ dict set settings pins_from build/omu/floorplan.def
 # the mean, inside the clock check's 45.5 ps, which left 259 of them.
 dict set settings hoisted_gates {u_fill_return.u_beat_gate.u_icg -35}
 
+# The core reset synchroniser and the running flag drive every hit_ready,
+# res_valid, call_valid and fill port through one gate. The placer puts them
+# in the north band by the fill and result logic, on a leaf whose midway
+# arrival at SS lies 36 to 40 ps past the mean, and grade 19's flat timing
+# missed by 11.7 ps on hit_ready[2] from there. They are hung 35 ps before
+# the mean, as the fill gate is.
+dict set settings hoisted_registers {
+    u_reset_tree.u_sync.stage1$_DFF_PN0_ -35
+    u_reset_tree.u_sync.stage2$_DFF_PN0_ -35
+    u_reset_tree.running_q$_DFF_P_ -35
+}
+
 # The hoisted gate moves the port budgets' mean 3.5 ps earlier, and the
 # useful-skew registers of four port slices then lay up to 47.5 ps past it
 # at sign-off, over the clock check's 45.45 ps (grade run 17). Skew buffers

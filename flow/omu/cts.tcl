@@ -393,7 +393,7 @@ foreach key [lsort $keys] {
 close $channel
 puts [exec cat $build/clock_taps.txt]
 
-# HOISTED GATES
+# HOISTED GATES AND REGISTERS
 # Port budgets count from the mean clock arrival, midway between early and
 # late, and a port's hold check sets a register's late arrival against it.
 # The tree builder hangs each clock gate below a leaf of its band tree, so
@@ -402,12 +402,77 @@ puts [exec cat $build/clock_taps.txt]
 # with an offset from the mean, whose clock pin is hung from the net of its
 # band tree, up to the band root's output, and through at most one buffer of
 # the sizes below, that brings the midway arrival of their registers at SS
-# nearest to the mean plus the offset. Every cell and net is derated by 5%
-# either way, so the midway arrival is the late one times 0.95/1.05 + 1,
-# halved. The sign-off's clock check holds registers on port paths within 5%
-# of the period of the mean.
-set hoisted [level_setting hoisted_gates {}]
-if {[llength $hoisted]} {
+# nearest to the mean plus the offset. Registers named in hoisted_registers
+# are hung the same way by their own clock pin. Every cell and net is
+# derated by 5% either way, so the midway arrival is the late one times
+# 0.95/1.05 + 1, halved. The sign-off's clock check holds registers on port
+# paths within 5% of the period of the mean.
+proc hoist_clock_pin {inst clk pins key goal index} {
+    global block band_root midway
+    set top_net [[$band_root($key) findITerm Y] getNet]
+
+    # The nets from the pin's own up to the band root's output.
+    set nets [list [$clk getNet]]
+    while {[lindex $nets end] ne $top_net} {
+        set driver {}
+        foreach iterm [[lindex $nets end] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+            break
+        }
+        lappend nets [[$driver findITerm A] getNet]
+    }
+
+    set start [expr {[mean_arrival $pins] * $midway - $goal}]
+    set best {}
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] clk_hoist_$index]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set hoist_net [odb::dbNet_create $block clk_hoist_$index]
+    $hoist_net setSigType CLOCK
+    [$buffer findITerm Y] connect $hoist_net
+    foreach net $nets {
+        foreach size {{} BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+            $clk disconnect
+            [$buffer findITerm A] disconnect
+            if {$size eq ""} {
+                $clk connect $net
+            } else {
+                $buffer swapMaster [[ord::get_db] findMaster $size]
+                [$buffer findITerm A] connect $net
+                $clk connect $hoist_net
+            }
+            estimate_parasitics -placement
+            set error [expr {[mean_arrival $pins] * $midway - $goal}]
+            if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+                set best [list $error $net $size]
+            }
+        }
+    }
+    lassign $best error net size
+    $clk disconnect
+    [$buffer findITerm A] disconnect
+    if {$size eq ""} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $hoist_net
+        $clk connect $net
+    } else {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        [$buffer findITerm A] connect $net
+        $clk connect $hoist_net
+    }
+    estimate_parasitics -placement
+    return [format "band %s: %d registers from %s%s, midway at SS %+.1f ps from the goal before, %+.1f ps after" \
+        $key [llength $pins] [$net getName] [expr {$size eq "" ? "" : " through $size"}] $start $error]
+}
+
+set hoisted_gates [level_setting hoisted_gates {}]
+set hoisted_registers [level_setting hoisted_registers {}]
+if {[llength $hoisted_gates] || [llength $hoisted_registers]} {
     set ::clock_tree_built 1
     set budget_mean [mean_clock_arrival clk SS]
     set ::clock_tree_built 0
@@ -419,10 +484,9 @@ if {[llength $hoisted]} {
             dict set band_of [lindex [split $pin /] 0] $key
         }
     }
-    set hoist_sizes {{} BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
     set channel [open $build/hoisted_gates.txt w]
     set index 0
-    foreach {pattern offset} $hoisted {
+    foreach {pattern offset} $hoisted_gates {
         set found [get_cells -quiet $pattern]
         if {[llength $found] == 0} {
             error "clock: no clock gate matches $pattern"
@@ -439,64 +503,25 @@ if {[llength $hoisted]} {
                 error "clock: [$inst getName] clocks no register"
             }
             set key [dict get $band_of [lindex [split [lindex $pins 0] /] 0]]
-            set top_net [[$band_root($key) findITerm Y] getNet]
-            set goal [expr {$budget_mean + $offset}]
-            # The nets from the gate's own up to the band root's output.
-            set nets [list [$clk getNet]]
-            while {[lindex $nets end] ne $top_net} {
-                set driver {}
-                foreach iterm [[lindex $nets end] getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        set driver [$iterm getInst]
-                    }
-                }
-                if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
-                    break
-                }
-                lappend nets [[$driver findITerm A] getNet]
+            set line [hoist_clock_pin $inst $clk $pins $key [expr {$budget_mean + $offset}] $index]
+            puts $channel "gate [$inst getName] $line, offset $offset ps"
+            incr index
+        }
+    }
+    foreach {pattern offset} $hoisted_registers {
+        set found [get_cells -quiet $pattern]
+        if {[llength $found] == 0} {
+            error "clock: no register matches $pattern"
+        }
+        foreach cell $found {
+            set name [get_full_name $cell]
+            set inst [$block findInst $name]
+            set clk [$inst findITerm CLK]
+            if {$clk eq "NULL" || ![dict exists $band_of $name]} {
+                error "clock: $name is no register of a band tree"
             }
-            set start [expr {[mean_arrival $pins] * $midway - $goal}]
-            set best {}
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] clk_hoist_$index]
-            lassign [$inst getLocation] x y
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set hoist_net [odb::dbNet_create $block clk_hoist_$index]
-            $hoist_net setSigType CLOCK
-            [$buffer findITerm Y] connect $hoist_net
-            foreach net $nets {
-                foreach size $hoist_sizes {
-                    $clk disconnect
-                    [$buffer findITerm A] disconnect
-                    if {$size eq ""} {
-                        $clk connect $net
-                    } else {
-                        $buffer swapMaster [[ord::get_db] findMaster $size]
-                        [$buffer findITerm A] connect $net
-                        $clk connect $hoist_net
-                    }
-                    estimate_parasitics -placement
-                    set error [expr {[mean_arrival $pins] * $midway - $goal}]
-                    if {$best eq "" || abs($error) < abs([lindex $best 0])} {
-                        set best [list $error $net $size]
-                    }
-                }
-            }
-            lassign $best error net size
-            $clk disconnect
-            [$buffer findITerm A] disconnect
-            if {$size eq ""} {
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $hoist_net
-                $clk connect $net
-            } else {
-                $buffer swapMaster [[ord::get_db] findMaster $size]
-                [$buffer findITerm A] connect $net
-                $clk connect $hoist_net
-            }
-            estimate_parasitics -placement
-            puts $channel [format "gate %s band %s: %d registers from %s%s, midway at SS %+.1f ps from the mean plus %.1f before, %+.1f ps after" \
-                [$inst getName] $key [llength $pins] [$net getName] [expr {$size eq "" ? "" : " through $size"}] $start $offset $error]
+            set line [hoist_clock_pin $inst $clk [list $name/CLK] [dict get $band_of $name] [expr {$budget_mean + $offset}] $index]
+            puts $channel "register $name $line, offset $offset ps"
             incr index
         }
     }
