@@ -52,11 +52,18 @@ dict set settings hoisted_gates {u_fill_return.u_beat_gate.u_icg -35}
 # in the north band by the fill and result logic, on a leaf whose midway
 # arrival at SS lies 36 to 40 ps past the mean, and grade 19's flat timing
 # missed by 11.7 ps on hit_ready[2] from there. They are hung 35 ps before
-# the mean, as the fill gate is.
+# the mean, as the fill gate is, and with them every register that the
+# synchroniser output feeds. Hung alone, they took two hold cells on the
+# synchroniser output, ahead of the port gate, which gave back 63.5 ps of
+# the 72 ps gained on the tree (grade run 20).
 dict set settings hoisted_registers {
     u_reset_tree.u_sync.stage1$_DFF_PN0_ -35
     u_reset_tree.u_sync.stage2$_DFF_PN0_ -35
     u_reset_tree.running_q$_DFF_P_ -35
+    u_reset_tree.released_q*$_DFF_P_ -35
+    u_reset_tree.west_q$_DFF_P_ -35
+    u_reset_tree.east_q$_DFF_P_ -35
+    u_reset_tree.centre_a_q$_DFF_P_ -35
 }
 
 # The hoisted gate moves the port budgets' mean 3.5 ps earlier, and the

@@ -514,8 +514,8 @@ if {[llength $hoisted_gates] || [llength $hoisted_registers]} {
             error "clock: no register matches $pattern"
         }
         foreach cell $found {
-            set name [get_full_name $cell]
-            set inst [$block findInst $name]
+            set inst [$block findInst [get_full_name $cell]]
+            set name [$inst getName]
             set clk [$inst findITerm CLK]
             if {$clk eq "NULL" || ![dict exists $band_of $name]} {
                 error "clock: $name is no register of a band tree"
