@@ -608,7 +608,86 @@ Grade 19's sign-off, with grade tile 7's verdict last (log excerpts, times left 
 The grade's tile bench recorded 4.168 and 3.732 hits a cycle in the
 hot-spot windows and 1.516 with random ownership, against 5.285, 5.067 and
 1.464 before the repairs (grade tile 5); the power virus still takes 8.000.
-The cause of the drop in the hot-spot windows was not looked at.
+The drop in the hot-spot windows is traced in "Follower mend and the
+hot-spot throughput" below.
+
+Follower mend and the hot-spot throughput
+-----------------------------------------
+
+``scripts/repairs_bisect.sh`` builds the bench on revision 1.1's RTL with
+each RTL mend of ``eco/repairs.patch`` alone and with all three, always
+with the repairs' bench, and binds ``scripts/lane_probe.sv`` into the lane
+selectors. With seed 1 the hotspot run's two windows took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - west window
+     - east window
+   * - revision 1.1
+     - 5.315
+     - 5.170
+   * - with the reset mend
+     - 5.315
+     - 5.170
+   * - with the result mend
+     - 5.315
+     - 5.170
+   * - with the follower mend
+     - 4.388
+     - 4.138
+   * - with all three
+     - 4.388
+     - 4.138
+
+The drop is the follower mend's alone. In the west window's 399 cycles
+tiles 0 to 3 went without input credit in 3 to 6 cycles before and in 18,
+68, 17 and 83 cycles with it. A traced study of the same run, with probes
+that are not kept in the tree, found the cause in the tiles and not in the
+port slices. The hot spot keeps the fill return bus about 97% busy. Without
+the mend, the shortfall of odd port counts held the tiles' arrivals back.
+With it, tile 1 took two records a cycle, its miss queue stood at 5 to 8 of
+its 8 entries, and its front stopped while fewer than two were free. The
+first record of block 81 reached the lookup stage at cycle 424 instead of
+420, its fill was asked for four cycles later, and seven hits missed on it
+instead of two. The miss queue filled, tile 1's input buffer filled, and
+ports 0, 1 and 4, whose heads held tile-1 records, blocked tile 0 for five
+cycles and tile 2 for four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed 1, west window
+     - revision 1.1
+     - with the follower mend
+   * - tile grants lost for want of credit
+     - 38
+     - 372
+   * - front-stop cycles, tiles 0 to 3
+     - 33 to 46
+     - 66 to 147
+   * - hits that miss
+     - 42%
+     - 50%
+   * - mean wait of a miss (cycles)
+     - 4.46
+     - 6.19
+   * - record presented to lookup (cycles)
+     - 6.4, sd 0.95
+     - 8.7, sd 3.0
+
+The mend keeps the hit ports' rules: no record was taken out of acceptance
+order, every tile took exactly its grants, and the mend never took fewer
+than two a tile when the order allowed two, where revision 1.1 fell short
+679 times in seed 1's first 1,600 cycles. With the fill bus about 80% or
+67% busy (a wider spacing of new blocks) the mend is ahead, 6.40 to 6.75
+against 5.37 to 5.72 hits a cycle; at about 89% the two are mixed. Over
+seeds 1 to 6 at the bench's setting the mend averages 4.76 against 5.22 in
+the west window, and is ahead with seed 4. So the drop is a trade of the
+mend at a saturated fill bus, not a fault of it. The lever would be the
+tile front's stop on a nearly full miss queue; it was not tried, since it
+is a change to the tile's function.
 
 What is open
 ------------
@@ -638,7 +717,9 @@ What is open
   grade's views from grade tile 7 and grade 19 in the clone, exit 0, so the
   grade's views in ``build/handoff`` have the repairs.
 * The grade's tile bench's hot-spot throughput fell by a fifth with the
-  repairs (above); the cause is not known.
+  repairs. The follower mend alone causes it, by letting the tiles take
+  records faster while the fill bus is saturated (above); it is a trade
+  of the mend, and the tile front was not changed.
 * The grade's top leaves mutant 104 (``beat_last`` stuck at 0 in tile 1's
   slot manager) alive with the repaired RTL, besides 0 and 100; the check
   passes on its percentages. ``core_reset``'s seed 2 reached it before the
