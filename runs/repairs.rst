@@ -611,6 +611,71 @@ hot-spot windows and 1.516 with random ownership, against 5.285, 5.067 and
 The drop in the hot-spot windows is traced in "Follower mend and the
 hot-spot throughput" below.
 
+The reset synchroniser's clock on the grade's top
+-------------------------------------------------
+
+Grade 19's flat timing (``make check-flat-timing-1100``, with the budget
+reference of ae3776d) missed setup at SS by 11.7 ps on ``hit_ready[2]``.
+The path starts at the reset synchroniser's second flop, passes the gate
+that ANDs it with the running flag, runs 123 um down from the north band to
+the port slices, and ends through the port slice's NOR gate and a hold cell.
+The placer had put the synchroniser, the running flag and the first level
+of the reset tree in the north band at x 353 um, beside the fill and result
+logic that they also gate, on a leaf whose arrival at SS was 486.3 ps at
+the tree stage against 459.5 ps for the top's registers.
+
+The tree stage can now hang named registers higher in their band tree, as
+it does the fill return's clock gate (``hoisted_registers``). Grade run 20
+(86b24f8) hung the two synchroniser flops and the running flag 35 ps
+before the port budgets' mean. Their clock came to 413.9 ps at the tree
+stage, but hold repair then put two hold cells (HB2 and HB1) on the
+synchroniser output, ahead of the port gate, for its other loads, the
+release flags and the first level of the tree, which now captured 70 ps
+later. After the route they took 63.5 ps, and ``hit_ready[6]`` read
+-26.1 ps in the ECO stage's timing. That stage then stopped at its hold
+trim, whose loop asks for the cell of every output pin on a path under the
+margin, and a path to an output port ends at a port.
+
+Grade run 21 (b2c125b) hangs every register that the synchroniser output
+feeds with it: the release flags and the west, east and centre registers of
+the tree's first level. The hold cells now stand behind those, and the
+synchroniser output drives only the port gate and one buffer. Latest
+arrivals from the reset tree at the tree stage, SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - tree stage at 74f182b
+     - tree stage at b2c125b (grade run 21)
+   * - ``hit_ready[0]``
+     - 846.5 ps
+     - 780.8 ps
+   * - ``hit_ready[2]``
+     - 836.5 ps
+     - 736.5 ps
+   * - ``hit_ready[6]``
+     - 843.3 ps
+     - 787.6 ps
+   * - ``hit_ready[7]``
+     - 848.4 ps
+     - 808.9 ps
+   * - ``res_valid[0]``
+     - 738.7 ps
+     - 651.6 ps
+   * - ``call_valid[0]``
+     - 722.6 ps
+     - 645.4 ps
+   * - ``fill_req_valid``
+     - 723.2 ps
+     - 705.7 ps
+   * - ``fill_rsp_ready``
+     - 721.8 ps
+     - 686.8 ps
+
+Release 1.0's and revision 1.1's tree stages give the same database with
+the new script, byte for byte, so their layouts are unchanged.
+
 Follower mend and the hot-spot throughput
 -----------------------------------------
 

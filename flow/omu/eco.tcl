@@ -43,7 +43,7 @@ if {$hold_keep ne ""} {
         set end [get_property $path endpoint]
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
             set cell [get_cells -of_objects $pin]
             set master [get_property [get_property $cell liberty_cell] name]
             set at [lsearch -exact $steps $master]
