@@ -25,8 +25,8 @@ Known faults
 Every layout handed off but the grade's, release 1.0's and revision 1.1's,
 has these faults. Their repairs (``eco/repairs.patch``) are in the grade's
 layouts, grade tile 7 and grade 19, whose views ``make handoff-1100``
-writes; revision 1.1's own top with them is not yet signed off
-(``runs/repairs.rst``).
+writes. The grade's top laid out since (grade 21) and revision 1.1's own
+top with them (eco1 top 9) are not yet signed off (``runs/repairs.rst``).
 
 * A core reset pulse of two ``clk`` edges or less leaves the unit half
   reset. ``hit_ready`` rises within three edges on some ports and falls

@@ -574,3 +574,49 @@ blocks break, and area the placed cell area with the utilisation.
      - 0
      - as tile 11
      - ``repairs.rst``
+   * - tile 13, top 13
+     - ``omu_tile``, ``omu``
+     - clean clone of 74f182b, continued to feb29d6: ``make
+       signoff-release --record`` exit 0, both SIGNOFF PASS, every recorded
+       figure as tile 11's and top 11's
+     - +64.4, +42.7
+     - 0
+     - +9.5, +7.0 (FF)
+     - 0
+     - 0, 0
+     - as tile 11 and top 11
+     - ``repairs.rst``
+   * - grade run 20
+     - ``omu_1100`` with the repairs, reset synchroniser and running flag
+       hung 35 ps early, at 86b24f8
+     - ECO stage, stopped by an error in its hold trim
+     - -26.1 on ``hit_ready[6]`` after the route (flow's estimate)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - ``repairs.rst``
+   * - grade tile 8, grade 21
+     - ``omu_tile_1100``, ``omu_1100`` with the repairs; grade 21 with the
+       reset tree's first level hung 35 ps early, at feb29d6
+     - grade tile 8 SIGNOFF PASS; grade 21's sign-off had passed 25 checks,
+       slack among them, when the records landed
+     - +45.7; grade 21 passes slack, flat +19.0
+     - 0
+     - +7.6 (FF); grade 21 flat +8.8 (FF)
+     - not recorded
+     - 0; grade 21 not ended
+     - as grade tile 7; grade 21 not recorded
+     - ``repairs.rst``
+   * - eco1 top 9
+     - ``omu-eco1``, own top at 1.0 GHz, in the clone at 86b24f8
+     - ECO +10.2 ps, close clean; sign-off had passed 24 checks, slack
+       among them, when the records landed
+     - passes slack; flat +8.1
+     - 0
+     - +7.1 (ECO stage); flat +7.6 (FF)
+     - not recorded
+     - not ended; no router violation after the close
+     - not recorded
+     - ``repairs.rst``

@@ -676,6 +676,98 @@ arrivals from the reset tree at the tree stage, SS:
 Release 1.0's and revision 1.1's tree stages give the same database with
 the new script, byte for byte, so their layouts are unchanged.
 
+Clean clone of 74f182b, continued to feb29d6
+--------------------------------------------
+
+A clean clone of 74f182b ran ``make signoff SIGNOFF_FLAGS=--record`` from
+18:09 UTC, two top runs at a time. At 18:59 UTC, with the three tops
+routed, the run was stopped, the clone was pulled to 86b24f8 (hoisted
+registers) and ``make signoff`` started again. Release 1.0's and revision
+1.1's tree stages gave their databases again byte for byte, so their
+routes stood; the grade's top was laid out again from its floorplan (grade
+run 20), and the two tile runs, which had been going, started again. Grade
+run 20's ECO stage stopped with the error above. At 19:47 UTC the clone
+was pulled to b2c125b and the grade's top laid out again (grade run 21) by
+``make`` of its final views beside the running ``make signoff``. Its ECO
+stage stopped the same way, on ``fill_req_valid``; with feb29d6 it ran
+again from the route. The grade's top was signed off and checked by
+``make`` of its own targets in the same clone.
+
+So no single ``make signoff`` ran from a clean checkout to the end. Every
+layout was made in that clone by the committed scripts: the tiles, release
+1.0's top and revision 1.1's top at 86b24f8, whose ECO stage differs from
+feb29d6's only for a path to an output port under the margin, which stops
+86b24f8's stage with an error and which neither of those ECO stages met.
+
+Results in that clone:
+
+* ``make signoff-release`` ended with exit 0: tile run 13 (``SIGNOFF PASS
+  omu_tile: 26 passed``) and top run 13 (``SIGNOFF PASS omu: 28 passed``),
+  with every recorded figure as tile run 11's and top run 11's (setup
+  +64.4 and +42.7 ps, hold +9.5 and +7.0 ps, 6.438 and 84.533 mW), the
+  hot-spot run (92.588 mW, 12.1 mV on VSS) and every own check of the
+  release. Its ECO stage ran again with feb29d6's script, for the checks,
+  and gave the same database byte for byte.
+* Grade tile 8 (``omu_tile_1100``): ``SIGNOFF PASS omu_tile_1100: 26
+  passed``, every figure as grade tile 7's (setup +45.7 ps, hold +7.6 ps,
+  7.148 mW); its hot-spot run passed.
+* Grade 21 (``omu_1100``): its hot-spot run passed, 86.649 mW and 12.1 mV
+  on VSS (grade 19: 86.60 mW, 12.09 mV). Its sign-off run, started at
+  21:40 UTC, had passed 25 checks (size, structure, placement, design,
+  crossings, equivalence, frozen, grid, rtl, macros, LVS, parasitics,
+  electrical, slack, corners, coverage, bench, power, IR, clocks,
+  exceptions, constrained, sdc, gatesim, routing) when these records
+  landed; mutants and DRC had not ended, so it has no verdict.
+* Eco1 top 9 (``omu-eco1``): its hot-spot run passed, 82.594 mW and
+  11.1 mV on VSS. Its sign-off run waited for a slot behind the grade's
+  runs and was started by hand at 22:08 UTC with the recipe's own command;
+  it had passed 24 checks (size, structure, placement, design, crossings, frozen, grid,
+  equivalence, parasitics, electrical, slack, corners, LVS, bench, macros,
+  coverage, rtl, routing, power, gatesim, exceptions, clocks, constrained,
+  sdc) when these records landed. Its own checks, run in a copy of the
+  clone's build at b2c125b (whose ECO script is the one that laid it out),
+  all passed: 38 scan chains shift with 0 errors, clock taps 3.8, 3.8 and
+  4.0 ps apart at SS, TT and FF, the floorplan, the clock tree, SLVT 2.7%,
+  the four-state reset, and the flat timing below.
+
+Flat timing across the hierarchy, as the check stands since ae3776d (port
+budgets from the top register nearest the mean of the top's registers):
+
+* Release 1.0, top run 13's layout (``make check-flat-timing`` in that
+  clone)::
+
+    PASS flat func FF: setup WNS 243.5 ps TNS 0.0 ps, hold WNS 6.9 ps TNS 0.0 ps, 59103 registers
+    PASS flat func SS: setup WNS 42.5 ps TNS 0.0 ps, hold WNS 14.7 ps TNS 0.0 ps, 59103 registers
+    PASS flat shift FF: setup WNS 577.9 ps TNS 0.0 ps, hold WNS 6.9 ps TNS 0.0 ps, 59103 registers
+    PASS flat shift SS: setup WNS 257.9 ps TNS 0.0 ps, hold WNS 14.7 ps TNS 0.0 ps, 59103 registers
+
+* Revision 1.1 with the repairs, eco1 top 9's layout (``make
+  check-flat-timing-eco1`` in a copy of the clone's build at b2c125b, on
+  the netlist and parasitics that eco1 top 9's sign-off run had written)::
+
+    PASS flat func SS: setup WNS 8.1 ps TNS 0.0 ps, hold WNS 23.4 ps TNS 0.0 ps, 59397 registers
+    PASS flat func FF: setup WNS 225.9 ps TNS 0.0 ps, hold WNS 7.6 ps TNS 0.0 ps, 59397 registers
+    PASS flat shift SS: setup WNS 179.2 ps TNS 0.0 ps, hold WNS 23.4 ps TNS 0.0 ps, 59397 registers
+    PASS flat shift FF: setup WNS 567.8 ps TNS 0.0 ps, hold WNS 7.6 ps TNS 0.0 ps, 59397 registers
+
+  Revision 1.1's layout as handed off (4c3a921) was not timed with the
+  check as it stands.
+* The grade, grade 21's layout (``make check-flat-timing-1100`` in a copy
+  of the clone's build at feb29d6, on the flow's own extraction, since the
+  sign-off run had not yet written its netlist)::
+
+    PASS flat func SS: setup WNS 19.0 ps TNS 0.0 ps, hold WNS 26.7 ps TNS 0.0 ps, 59397 registers
+    PASS flat func FF: setup WNS 185.6 ps TNS 0.0 ps, hold WNS 8.8 ps TNS 0.0 ps, 59397 registers
+    PASS flat shift SS: setup WNS 111.1 ps TNS 0.0 ps, hold WNS 26.7 ps TNS 0.0 ps, 59397 registers
+    PASS flat shift FF: setup WNS 483.7 ps TNS 0.0 ps, hold WNS 8.8 ps TNS 0.0 ps, 59397 registers
+
+  The worst setup end at SS is now an input path, ``hit_data[94]`` to
+  ``g_column[0].u_port_slice.request_q`` (+19.0 ps), with the budget
+  reference at 426.3 ps, the mean of 8,132 top registers. Grade 19 missed
+  by 11.7 ps on ``hit_ready[2]``. The same check on sign-off's netlist and
+  parasitics of grade 21 has not been run.
+
+
 Follower mend and the hot-spot throughput
 -----------------------------------------
 
@@ -757,26 +849,16 @@ is a change to the tile's function.
 What is open
 ------------
 
-* The grade's own flat timing check fails on grade 19: setup at SS
-  -10.8 ps on ``hit_ready[2]``, from the reset synchroniser through a hold
-  cell, where sign-off's slack check passes at +15.7 ps. The flat session
-  takes a tile register's clock (399.3 ps at SS) as the budget's reference,
-  sign-off the top's port registers' mean (432.0 ps). The other own checks
-  passed in ``make checks-1100`` in the same clone: 4 and 38 chains shift,
-  clock taps 4.1, 2.6 and 4.9 ps apart at SS, TT and FF, tile clock pins
-  5.2 ps apart at SS, SLVT 0.9% and 15.3%, the floorplan and the four-state
-  reset.
-* Revision 1.1's top with the repairs is not signed off. Eco1 top 7 passed
-  sign-off's slack, clocks, electrical and routing checks, and its twin
-  eco1 top 8 passed 19 checks, LVS, equivalence, power and IR among them,
-  before its run was stopped; DRC, gatesim, mutants, sdc, constrained and
-  exceptions have not been run to the end on that layout.
-* Release 1.0's top was not signed off again in these runs (top run 12 was
-  killed for memory); its last whole run is top run 11.
-* No ``make signoff`` has run from a clean checkout with every level
-  passing. Run side by side, the release's and the grade's targets need
-  more memory than the machine's 47 GB: a top's sign-off process alone
-  held 15.8 GB.
+* Grade 21's and eco1 top 9's sign-off runs had not ended when these
+  records landed, so neither has a verdict, and no single ``make signoff``
+  has run from a clean checkout to the end (above). The grade's own
+  checks other than flat timing were not run on grade 21, and its flat
+  timing was not run on sign-off's extraction.
+* The grade's flat timing passes on grade 21 (+19.0 ps at SS). Grade 19's
+  miss of 11.7 ps on ``hit_ready[2]`` is closed by the hung reset tree.
+* Release 1.0 was signed off again in this clone (tile run 13, top run
+  13), with two top runs at a time and 18 GB free at each start; no run
+  was killed for memory.
 * The hand-off views of revision 1.1 are still 4c3a921's, which have the
   three faults. ``make handoff-1100`` wrote and read back the
   grade's views from grade tile 7 and grade 19 in the clone, exit 0, so the
