@@ -217,9 +217,14 @@ handoff-eco1: $(HANDOFF_ECO)/SHA256SUMS
 handoff: handoff-eco1
 
 # How the top's timing models moved from release 1.0 to revision 1.1, per
-# corner, for the chip team (doc/integration.rst).
+# corner, for the chip team (doc/integration.rst). The comparison reads the
+# release's hand-off models too, so it needs release 1.0's sign-off run in
+# the same build: make handoff makes it, and make handoff-eco1, which needs
+# only the runs of make signoff-1100, leaves it out.
 HANDOFF_ECO_DIFFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ECO_WORK)/liberty_diff_$(corner).txt)
-handoff-eco1: $(HANDOFF_ECO_DIFFS)
+.PHONY: liberty-diff-eco1
+liberty-diff-eco1: $(HANDOFF_ECO_DIFFS)
+handoff: liberty-diff-eco1
 $(HANDOFF_ECO_WORK)/liberty_diff_%.txt: $(HANDOFF_TOP)/omu_%.lib $(HANDOFF_ECO)/omu_%.lib scripts/liberty_diff.py
 	@mkdir -p $(@D)
 	python3 scripts/liberty_diff.py $(HANDOFF_TOP)/omu_$*.lib $(HANDOFF_ECO)/omu_$*.lib > $@.new && mv $@.new $@

@@ -79,8 +79,10 @@ configuration is ``signoff/omu-eco1.toml``. The steps of revision 1.1 alone:
   each tile copy draws the grade's tile power at 1.1 GHz, and ``make
   ir-maps-eco1`` draws its IR maps into ``doc/``.
 * ``make handoff-eco1`` writes its top views in ``build/handoff/omu-eco1``,
-  beside release 1.0's in ``build/handoff/omu``, and compares its timing
-  models with the release's. ``make handoff`` runs it too.
+  beside release 1.0's in ``build/handoff/omu``, after ``make
+  signoff-1100``. ``make liberty-diff-eco1`` compares its timing models
+  with the release's, and so needs release 1.0's sign-off run in the same
+  build; ``make handoff`` runs both.
 
 Revision 1.1 was first made as a functional ECO on release 1.0's final top.
 Its stage (``flow/omu/eco1.tcl``, ``flow/omu/eco1_edits.py``,
