@@ -10,8 +10,8 @@ the settings are reached over APB4 on ``pclk`` at 100 MHz, asynchronous to
 off as well, for flat analysis and because the top's netlist instantiates
 the tile.
 
-Revision 1.1 (below) changes the registers only, and its views stand
-beside the release's. The views described after it are those of
+Revision 1.1 (below) changes the registers and mends three faults, and its
+views stand beside the release's. The views described after it are those of
 the signed-off layouts of release 1.0, built by one
 clean ``make signoff`` and ``make handoff`` at commit 7e7f4af (tile run 6
 and top run 6, ``runs/release-1.0.rst``). Every figure below names the run
@@ -22,19 +22,19 @@ writes from the top's final layout.
 Known faults
 ------------
 
-Every layout handed off but the grade's, release 1.0's and revision 1.1's,
-has these faults. Their repairs (``eco/repairs.patch``) are in the grade's
-layouts, grade tile 7 and grade 19, whose views ``make handoff-1100``
-writes. The grade's top laid out since (grade 21) and revision 1.1's own
-top with them (eco1 top 9) are not yet signed off (``runs/repairs.rst``).
+Release 1.0's layout has these faults. Their repairs
+(``eco/repairs.patch``) are in revision 1.1's and the grade's layouts,
+grade tile 9, eco1 top 10 and grade 22, signed off by one clean ``make
+signoff-1100`` at 94a4af4, whose views ``make handoff-eco1`` and ``make
+handoff-1100`` write (``runs/repairs.rst``, "Clean run of 94a4af4").
 
 * A core reset pulse of two ``clk`` edges or less leaves the unit half
   reset. ``hit_ready`` rises within three edges on some ports and falls
   again, records accepted before the seventh edge are lost, and a result
   presented before the reset can be presented again and withdrawn. A pulse
   across three rising edges behaved as a long one in a probe on revision
-  1.1's RTL, so the chip should hold ``rst_n`` low for at least three
-  rising edges of ``clk``.
+  1.1's RTL before the repairs, so a chip with release 1.0 should hold
+  ``rst_n`` low for at least three rising edges of ``clk``.
 * A finished ray's result can be overtaken without bound by rays of lower
   slots of its tile, while the result lanes keep moving.
 * A tile offered records by an odd number of ports takes 1.500 (three
@@ -61,21 +61,32 @@ chip team sees these changes:
      - 0x4F4D0101
    * - scan chain 32
      - 1618 flops
-     - 1652 flops
+     - 1626 flops (eco1 top 10)
 
-Revision 1.1 is signed off (ECO run 3, one ``make signoff`` from a clean
-clone of commit b58c4d0, ``runs/omu-eco1.rst``). The top's pins, their
-order and shapes, the outline, the power grid and the tile places are those
-of release 1.0, which the sign-off's frozen check confirms on the ECO layout,
-and ``omu.lef`` of revision 1.1 is the same file as the release's. The
-tile's views are the release's. ``make handoff`` writes revision 1.1's top
-views from the ECO layout and its sign-off run into
-``build/handoff/omu-eco1``, with the same file names as the release's and
-read back as they are; after ECO run 3 it passed in 539 s.
+Revision 1.1 with the repairs is signed off as eco1 top 10, its own top
+laid out at 1.0 GHz with release 1.0's constraints and port budgets, on the
+grade's tile (grade tile 9, laid out at 909 ps), by one clean ``make
+signoff-1100`` at 94a4af4 (``runs/repairs.rst``, "Clean run of 94a4af4").
+The top's pins, their order and shapes, the outline and the tile places are
+those of release 1.0, which the sign-off's frozen check confirms. ``make
+handoff-eco1`` writes revision 1.1's top views from that layout and its
+sign-off run into ``build/handoff/omu-eco1``, with the same file names as
+the release's, and reads them back with the grade's tile views in
+``build/handoff/omu_tile_1100``; after eco1 top 10 it passed, exit 0. On the
+virus's full-rate window (429.5 to 1429.5 ns) the top draws 90.7 mW with
+its eight tiles, each at the grade tile's 7.15 mW, and drops 0.98%
+(6.88 mV) on VDD and 1.72% (12.0 mV) on VSS against the 2.1% allotted to
+the top; on the hot-spot window 82.6 mW and 1.59% (11.15 mV).
 
-What moved in the top's views, release 1.0 to revision 1.1, from that build
-(``build/handoff/work/omu-eco1/liberty_diff_*.txt``; each arc compared at
-its table's smallest slew and load):
+Revision 1.1's first form, before the repairs, was a functional ECO on
+release 1.0's final top (ECO run 3, signed off from a clean clone of
+b58c4d0, ``runs/omu-eco1.rst``), whose ``omu.lef`` was the release's. What
+moved in the top's views, release 1.0 to that form
+(``build/handoff/work/omu-eco1/liberty_diff_*.txt`` of that build; each arc
+compared at its table's smallest slew and load), is below. The mended
+layout's models have not been compared with the release's (``make
+liberty-diff-eco1``, which needs release 1.0's sign-off run in the same
+build):
 
 .. list-table::
    :header-rows: 1
@@ -106,10 +117,10 @@ its table's smallest slew and load):
    * - netlists, SPEF, activity, IR maps
      - those of the ECO layout (208 cells added, 274 nets rerouted)
 
-Every other arc moved less. The sign-off of revision 1.1 passed with the
-release's port budgets, but a chip that timed its call ports or
-``apb_prdata`` against release 1.0's models with little margin should time
-them again with revision 1.1's.
+Every other arc moved less in that form. The sign-off of revision 1.1
+passes with the release's port budgets, but a chip that timed its ports
+against release 1.0's models with little margin should time them again
+with revision 1.1's, whose top is a new layout.
 
 1.1 GHz grade
 -------------
@@ -140,30 +151,30 @@ at the top's registers, which the port budgets also count from:
      - 259.8 ps
      - top run 8 (ECO run 3's build)
    * - revision 1.1
-     - 428.6 ps
-     - 321.0 ps
-     - 260.1 ps
-     - ECO run 3
+     - 435.6 ps
+     - 326.6 ps
+     - 265.0 ps
+     - eco1 top 10
    * - 1.1 GHz grade
-     - 432.0 ps
-     - 322.7 ps
-     - 261.1 ps
-     - grade 19
+     - 437.2 ps
+     - 325.9 ps
+     - 262.7 ps
+     - grade 22
 
-The grade's tile and top with the repairs are signed off at 29de357 (grade
-tile 7 and grade 19, ``runs/repairs.rst``), not from a clean checkout; before
-the repairs they were signed off at 4c3a921 (grade tile 5 and grade 11,
-``runs/grade-signoff.rst``). ``make handoff-1100`` writes and reads back its views as the
+The grade's tile and top with the repairs are signed off by one clean
+``make signoff-1100`` at 94a4af4 (grade tile 9 and grade 22,
+``runs/repairs.rst``); before the repairs they were signed off at 4c3a921
+(grade tile 5 and grade 11, ``runs/grade-signoff.rst``). ``make handoff-1100`` writes and reads back its views as the
 release's, into ``build/handoff/omu_tile_1100`` and
 ``build/handoff/omu_1100``, under the module names ``omu_tile`` and ``omu``:
 GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF
 per corner, SDC per mode, the virus and hot-spot activity and the IR maps.
 On the virus's full-rate window at 1.1 GHz the top draws 95.3 mW with its
-eight tiles (grade 19), and drops 1.08% (7.53 mV) on VDD and 1.90%
-(13.3 mV) on VSS against the 2.2% that the grade allots to the top; the
-tile draws 7.15 mW and drops 0.119% against its 0.2% (grade tile 7). On the
+eight tiles (grade 22), and drops 1.11% (7.75 mV) on VDD and 1.93%
+(13.5 mV) on VSS against the 2.2% that the grade allots to the top; the
+tile draws 7.15 mW and drops 0.119% against its 0.2% (grade tile 9). On the
 hot-spot window the top draws 86.6 mW, with every tile at 7.40 mW, and
-drops 1.73% (12.09 mV); the tile drops 0.118%.
+drops 1.73% (12.11 mV); the tile drops 0.118%.
 
 Views
 -----
@@ -423,8 +434,8 @@ of the 3% is left over at the block; in the hot-spot window it is 1.81% and
 The activity files are the ones that sign-off's power analysis sourced, in
 the same Tcl form, behind comment lines with the run, window, power and drop.
 The table gives what ``make handoff`` writes after tile run 11 and top run
-11. The views handed off from the build at 4c3a921 hold the virus activity
-of the whole workload run (0 to 1893.37 ns) instead.
+11. Revision 1.1's and the grade's (eco1 top 10, grade tile 9, grade 22)
+are taken the same way, from their own sign-off runs' full-rate windows.
 
 .. list-table::
    :header-rows: 1
@@ -562,8 +573,11 @@ functional operation.
      - ``pclk``
      - 87 (top 5)
 
-In revision 1.1 chain 32 holds 1652 flops, as the 34 flops of ``CALL_COUNT``
-joined it by the ECO. The other lengths are the same.
+In revision 1.1 (eco1 top 10) and the grade (grade 22), whose tops are laid
+out anew with ``CALL_COUNT`` and the repairs, the chains on ``clk`` hold
+1,599 or 1,600 flops (32 chains) or 1,626 (5 chains, chain 32 among
+them), and chain 37 holds 87 (``make scan-check-eco1``, ``make
+scan-check-1100``).
 
 Four flops are on no chain. They are the two stages of each reset
 synchroniser (``u_reset_tree.u_sync.stage1`` and ``stage2`` on ``clk``,

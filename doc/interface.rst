@@ -534,9 +534,8 @@ Cases that meet on one resource
      - one fill request; all wait for it
    * - results of different rays
      - order free, either lane; a ray whose result is ready leaves after at
-       most 31 results of other rays of its tile (release 1.0's layout and
-       revision 1.1's views of 4c3a921 give no bound, see the integration
-       notes)
+       most 31 results of other rays of its tile (release 1.0's layout
+       gives no bound, see the integration notes)
    * - calls of one ray
      - in decision order on lane ``slot[0]``, cancel record last
    * - a call and the result of its ray

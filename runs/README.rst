@@ -620,3 +620,27 @@ blocks break, and area the placed cell area with the utilisation.
      - not ended; no router violation after the close
      - not recorded
      - ``repairs.rst``
+   * - grade tile 9, grade 22
+     - ``omu_tile_1100``, ``omu_1100`` with the repairs, at feb29d6's
+       scripts
+     - clean ``make signoff-1100 --record`` at 94a4af4, exit 0: both
+       SIGNOFF PASS; own checks pass, flat +11.4 ps at SS
+     - +45.7, +13.3
+     - 0
+     - +7.6, +8.6 (FF)
+     - not recorded
+     - 0, 0
+     - 4,692.1 um2; 8,011.3 um2, 50.1%
+     - ``repairs.rst``
+   * - eco1 top 10
+     - ``omu-eco1``, own top at 1.0 GHz on grade tile 9, at feb29d6's
+       scripts
+     - the same clean run: SIGNOFF PASS; own checks pass, flat +8.1 ps at
+       SS; handed off
+     - +9.0
+     - 0
+     - +9.9 (FF)
+     - not recorded
+     - 0
+     - 7,755.3 um2, 49.9%
+     - ``repairs.rst``

@@ -8,10 +8,11 @@ window (tile run 11, top run 11). The three faults of the function are
 mended in RTL, with a bench run for each, in ``eco/repairs.patch``, which
 the build now applies (41aa047). The patched tile is laid out once, as the
 1.1 GHz grade's tile, and both repaired tops hold it: revision 1.1's own top
-at 1.0 GHz (``omu-eco1``) and the grade's top at 909 ps (``omu_1100``). In
-the working build neither repaired top signs off yet. Revision 1.1's top
-routes clean and misses setup by 23.0 ps, and the grade's top meets timing
-and ends its closing route with 51 violations.
+at 1.0 GHz (``omu-eco1``) and the grade's top at 909 ps (``omu_1100``). One
+``make signoff-1100`` from a clean clone of 94a4af4 signed off all three
+levels that carry the repairs, grade tile 9, grade 22 and eco1 top 10, with
+every own check passing, and their views were handed off ("Clean run of
+94a4af4" below). The sections between tell how the tops got there.
 
 Faults and mends
 ----------------
@@ -768,6 +769,115 @@ budgets from the top register nearest the mean of the top's registers):
   parasitics of grade 21 has not been run.
 
 
+Clean run of 94a4af4
+--------------------
+
+A clean clone of 94a4af4 ran ``make signoff-1100 SIGNOFF_FLAGS=--record``
+from 15:15 to 20:04 UTC, with nothing else made in it while it ran, and
+ended with exit 0: every level's status, its runs and its own checks 0.
+It laid out the grade's tile (grade tile 9) and, from it, the grade's top
+(grade 22) and revision 1.1's own top (eco1 top 10), with the scripts of
+feb29d6, the last that changed a layout stage. The grade's pictures drawn
+from these layouts are grade tile 8's and grade 21's byte for byte. Release
+1.0 was not signed off in this clone; its record stands at top run 13.
+
+* Grade tile 9: ``SIGNOFF PASS omu_tile_1100: 26 passed``, every recorded
+  figure as grade tile 8's: setup +45.7 ps, hold +7.6 ps (FF), 7.148 mW,
+  IR 0.119% (0.83 mV). Hot-spot run 7.395 mW, 0.118%.
+* Grade 22 (``omu_1100``): ``SIGNOFF PASS omu_1100: 29 passed``. Setup
+  +13.3 ps (SS), hold +8.6 ps (FF); 95.268 mW with the eight tiles on the
+  full-rate window (410 to 1320 ns), IR 1.108% (7.75 mV) on VDD and 1.932%
+  (13.5 mV) on VSS against 2.2%; every port register within 43.6 ps of the
+  mean at SS (bound 45.45 ps), means 437.2, 325.9 and 262.7 ps at SS, TT
+  and FF; 57,578 placed cells, 8,011.3 um2, DRC and LVS clean, lines
+  98.6%, branches 97.6%, mutants 96.7% and 90% with survivors 0, 100 and
+  104. Hot-spot run 86.649 mW, 1.730% (12.11 mV).
+* Eco1 top 10 (``omu-eco1``): its ECO stage ended at +9.4 ps and its
+  close stage with ``close: no violation left`` (+9.3 ps).
+  ``SIGNOFF PASS omu-eco1: 29 passed``. Setup +9.0 ps (SS), hold +9.9 ps
+  (FF); 90.703 mW with the eight tiles at the grade tile's 7.148 mW, on
+  the full-rate window (429.5 to 1429.5 ns), IR 0.983% (6.88 mV) on VDD
+  and 1.717% (12.0 mV) on VSS against 2.1%; every port register within
+  19.5 ps of the mean at SS (bound 50 ps), means 435.6, 326.6 and 265.0 ps;
+  57,901 placed cells, 7,755.3 um2, DRC and LVS clean, 208,458 cells at
+  both levels; lines 98.6%, branches 97.6%, mutants 96.7% and 90% with
+  survivors 0, 100 and 104. Hot-spot run 82.594 mW, 1.592% (11.15 mV).
+  Its bench at 1.0 GHz took 8.000 hits a cycle in the virus, 1.609 with
+  random ownership and 3.800 and 3.875 in the hot-spot windows (before
+  the repairs, ECO run 3: 1.613, 5.395 and 4.168).
+
+Grade 22's and eco1 top 10's verdicts (log excerpt, times left out; the two
+runs list the same checks)::
+
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  crossings    9 of 9 items passed
+    PASS  design       14 of 14 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS omu_1100: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF PASS omu-eco1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF PASS omu_tile_1100: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+The own checks of both tops then ran on sign-off's netlists and
+parasitics, and all passed:
+
+* Flat timing across the hierarchy, grade 22 (``make
+  check-flat-timing-1100``)::
+
+    PASS flat func SS: setup WNS 11.4 ps TNS 0.0 ps, hold WNS 26.7 ps TNS 0.0 ps, 59397 registers
+    PASS flat func FF: setup WNS 181.5 ps TNS 0.0 ps, hold WNS 7.6 ps TNS 0.0 ps, 59397 registers
+    PASS flat shift SS: setup WNS 105.4 ps TNS 0.0 ps, hold WNS 26.7 ps TNS 0.0 ps, 59397 registers
+    PASS flat shift FF: setup WNS 477.3 ps TNS 0.0 ps, hold WNS 7.6 ps TNS 0.0 ps, 59397 registers
+
+  The worst end is ``hit_data[94]`` to
+  ``g_column[0].u_port_slice.request_q``, +11.4 ps, with the budget
+  reference at 437.1 ps, the mean of 8,132 top registers. On the flow's
+  own extraction the same layout read +19.0 ps (grade 21, above).
+* Flat timing, eco1 top 10 (``make check-flat-timing-eco1``): setup
+  +8.1 ps and hold +23.4 ps at SS, setup +225.9 ps and hold +7.6 ps at
+  FF, shift +179.2 and +567.8 ps; the same figures as eco1 top 9's.
+* Clock taps: grade 22 12 taps 4.8, 4.0 and 4.4 ps apart at SS, TT and
+  FF; eco1 top 10 3.8, 3.8 and 4.0 ps. Clock tree: tile clock pins 5.8
+  and 5.0 ps apart at SS and FF (grade 22), 3.9 and 4.8 ps (eco1 top 10).
+* Scan: all 38 chains of each top shift (``38 passed, 0 failed``), and
+  the tile's 4; 4 reset synchroniser flops are left out, as designed.
+* SLVT: grade tile 0.9%, grade 22 18.8%, eco1 top 10 2.7%, against 25%.
+* Floorplan: channels 9.72 um, no cell in the tile row or its halos, the
+  tile at 0.614 of its free core and each top at 0.096.
+* Four-state reset: passes on revision 1.1's RTL and bench.
+
+``make handoff-1100`` (19:03 to 19:15 UTC) and, after the clone was
+pulled to c5500b9, whose change is only to the hand-off's make rules,
+``make handoff-eco1`` (19:54 to 20:01 UTC) wrote and read back the views
+of grade tile 9, grade 22 and eco1 top 10 into ``build/handoff``, both
+with exit 0 and every read-back line OK. The activity files are sign-off's
+runs on the full-rate windows above, and each names the SHA-256 of the
+DEF it was taken from. Revision 1.1's models were not compared with
+release 1.0's (``make liberty-diff-eco1``), since release 1.0 was not
+signed off in this clone.
+
 Follower mend and the hot-spot throughput
 -----------------------------------------
 
@@ -849,27 +959,25 @@ is a change to the tile's function.
 What is open
 ------------
 
-* Grade 21's and eco1 top 9's sign-off runs had not ended when these
-  records landed, so neither has a verdict, and no single ``make signoff``
-  has run from a clean checkout to the end (above). The grade's own
-  checks other than flat timing were not run on grade 21, and its flat
-  timing was not run on sign-off's extraction.
-* The grade's flat timing passes on grade 21 (+19.0 ps at SS). Grade 19's
-  miss of 11.7 ps on ``hit_ready[2]`` is closed by the hung reset tree.
-* Release 1.0 was signed off again in this clone (tile run 13, top run
-  13), with two top runs at a time and 18 GB free at each start; no run
-  was killed for memory.
-* The hand-off views of revision 1.1 are still 4c3a921's, which have the
-  three faults. ``make handoff-1100`` wrote and read back the
-  grade's views from grade tile 7 and grade 19 in the clone, exit 0, so the
-  grade's views in ``build/handoff`` have the repairs.
-* The grade's tile bench's hot-spot throughput fell by a fifth with the
-  repairs. The follower mend alone causes it, by letting the tiles take
-  records faster while the fill bus is saturated (above); it is a trade
-  of the mend, and the tile front was not changed.
-* The grade's top leaves mutant 104 (``beat_last`` stuck at 0 in tile 1's
-  slot manager) alive with the repaired RTL, besides 0 and 100; the check
-  passes on its percentages. ``core_reset``'s seed 2 reached it before the
-  repairs.
+* The three levels with the repairs are signed off from one clean
+  ``make signoff-1100`` (grade tile 9, grade 22, eco1 top 10) and handed
+  off. Release 1.0 keeps the three faults in its frozen RTL; it was last
+  signed off as tile run 13 and top run 13.
+* The grade's flat timing passes on grade 22, +11.4 ps at SS on sign-off's
+  extraction (+19.0 ps on the flow's own); its margins are thin, as is its
+  port skew at SS (43.6 ps against 45.45 ps).
+* Revision 1.1's mended timing models have not been compared with release
+  1.0's (``make liberty-diff-eco1`` needs release 1.0's sign-off run in the
+  same build).
+* The hot-spot throughput fell with the repairs: the grade's tile bench
+  4.168 and 3.732 hits a cycle against 5.285 and 5.067, revision 1.1's top
+  bench 3.800 and 3.875 against 5.395 and 4.168. The follower mend alone
+  causes it, by letting the tiles take records faster while the fill bus
+  is saturated (above); it is a trade of the mend, and the tile front was
+  not changed.
+* Both repaired tops leave mutant 104 (``beat_last`` stuck at 0 in tile
+  1's slot manager) alive, besides 0 and 100; the check passes on its
+  percentages, and the bench has no test aimed at it. ``core_reset``'s
+  seed 2 reached it before the repairs.
 * Shift-mode hold takes most of the north band's hold cells (above);
   ordering the chains by clock leaf after the tree was not tried.

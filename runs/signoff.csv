@@ -28,31 +28,31 @@ omu,timed_endpoints,41416
 omu,wire_length_um,1.06969e+06
 omu-eco1,bench_cycles,1953
 omu-eco1,bench_fill_bus_busy_pct,97
-omu-eco1,bench_fill_bus_busy_pct_hotspot_east,97.2
-omu-eco1,bench_fill_bus_busy_pct_hotspot_west,96.8
+omu-eco1,bench_fill_bus_busy_pct_hotspot_east,95.2
+omu-eco1,bench_fill_bus_busy_pct_hotspot_west,94.5
 omu-eco1,bench_hits_per_cycle,8
-omu-eco1,bench_hits_per_cycle_hotspot_east,4.168
-omu-eco1,bench_hits_per_cycle_hotspot_west,5.395
-omu-eco1,bench_hits_per_cycle_random,1.613
+omu-eco1,bench_hits_per_cycle_hotspot_east,3.875
+omu-eco1,bench_hits_per_cycle_hotspot_west,3.8
+omu-eco1,bench_hits_per_cycle_random,1.609
 omu-eco1,bench_hotspot_east_end_ns,1469.5
 omu-eco1,bench_hotspot_east_start_ns,1069.5
 omu-eco1,bench_hotspot_west_end_ns,749.5
 omu-eco1,bench_hotspot_west_start_ns,349.5
 omu-eco1,bench_workload_end_ns,1429.5
 omu-eco1,bench_workload_start_ns,429.5
-omu-eco1,cell_area_um2,8069.36
+omu-eco1,cell_area_um2,7755.32
 omu-eco1,core_area_um2,133638
 omu-eco1,die_area_um2,137626
 omu-eco1,excepted_endpoints,956
 omu-eco1,exceptions,21
-omu-eco1,hold_slack_ns,0.006031
+omu-eco1,hold_slack_ns,0.00986
 omu-eco1,max_delays_ns,1
 omu-eco1,period_ns,1
-omu-eco1,power_mw,61.7093
-omu-eco1,setup_slack_ns,0.03625
-omu-eco1,synth_cells,32805
-omu-eco1,timed_endpoints,41552
-omu-eco1,wire_length_um,1.07533e+06
+omu-eco1,power_mw,90.7033
+omu-eco1,setup_slack_ns,0.008969
+omu-eco1,synth_cells,35794
+omu-eco1,timed_endpoints,41568
+omu-eco1,wire_length_um,1.18376e+06
 omu_1100,bench_cycles,2003
 omu_1100,bench_fill_bus_busy_pct,97
 omu_1100,bench_fill_bus_busy_pct_hotspot_east,96.2
@@ -67,19 +67,19 @@ omu_1100,bench_hotspot_west_end_ns,701.2
 omu_1100,bench_hotspot_west_start_ns,337.2
 omu_1100,bench_workload_end_ns,1320
 omu_1100,bench_workload_start_ns,410
-omu_1100,cell_area_um2,7961.8
+omu_1100,cell_area_um2,8011.35
 omu_1100,core_area_um2,133638
 omu_1100,die_area_um2,137626
 omu_1100,excepted_endpoints,956
 omu_1100,exceptions,21
-omu_1100,hold_slack_ns,0.006778
+omu_1100,hold_slack_ns,0.008607
 omu_1100,max_delays_ns,0.909
 omu_1100,period_ns,0.909
-omu_1100,power_mw,95.3294
-omu_1100,setup_slack_ns,0.015713
+omu_1100,power_mw,95.2678
+omu_1100,setup_slack_ns,0.013331
 omu_1100,synth_cells,35545
 omu_1100,timed_endpoints,41568
-omu_1100,wire_length_um,1.17717e+06
+omu_1100,wire_length_um,1.18809e+06
 omu_tile,bench_cycles,1893
 omu_tile,bench_fill_bus_busy_pct,97
 omu_tile,bench_fill_bus_busy_pct_hotspot_east,97.2
