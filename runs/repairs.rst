@@ -773,12 +773,18 @@ Clean run of 94a4af4
 --------------------
 
 A clean clone of 94a4af4 ran ``make signoff-1100 SIGNOFF_FLAGS=--record``
-from 15:15 to 20:04 UTC, with nothing else made in it while it ran, and
-ended with exit 0: every level's status, its runs and its own checks 0.
+from 15:15 to 20:04 UTC and ended with exit 0: every level's status, its
+runs and its own checks 0. Beside it, the same clone drew the grade's and
+revision 1.1's pictures (17:50) and ran ``make handoff-1100`` (19:03, after
+grade 22's verdict), neither of which writes a file that the run reads. At
+19:54, while the own checks ran (their ``make`` had started at 19:45), the
+clone was pulled to c5500b9, which changes only the hand-off's make rules
+and text.
 It laid out the grade's tile (grade tile 9) and, from it, the grade's top
 (grade 22) and revision 1.1's own top (eco1 top 10), with the scripts of
 feb29d6, the last that changed a layout stage. The grade's pictures drawn
-from these layouts are grade tile 8's and grade 21's byte for byte. Release
+from these layouts equal, byte for byte, the committed ones, drawn from
+grade tile 7's and grade 21's. Release
 1.0 was not signed off in this clone; its record stands at top run 13.
 
 * Grade tile 9: ``SIGNOFF PASS omu_tile_1100: 26 passed``, every recorded
